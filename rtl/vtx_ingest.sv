@@ -117,8 +117,12 @@ module vtx_ingest
       early_seen <= 1'b0;
       unready_seen <= 1'b0;
       config_seen <= 1'b0;
+      next_index <= '0;
     end else begin
       frame_open <= in_valid && !in_ends;
+      if (in_valid) begin
+        next_index <= index + 1'b1;
+      end
       if (deal_start) begin
         since_start <= INDEX_W'(1);
       end else if (early) begin
@@ -133,11 +137,8 @@ module vtx_ingest
     end
   end
 
-  // Count beats and hold the deal decision
+  // Hold the deal decision
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      next_index <= index + 1'b1;
-    end
     if (start) begin
       frame_dealt <= deal_start;
     end
