@@ -11,6 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 rtl_files = $(if $(wildcard $(1)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
 
 .PHONY: part-synth part-floorplan part-scan part-pdn part-gpl part-place part-report part-abstract part-early
+.PHONY: part-cts part-grt part-route part-final part-views part-gds part-handoff
 .PHONY: top-netlist top-early clean-part
 
 # partition
@@ -60,12 +61,86 @@ $(PART)/3_dpl.odb: $(PART)/3_gpl.odb flow/scripts/detail_place.tcl | $(PART)/log
 $(PART)/reports/place.rpt: $(PART)/3_dpl.odb flow/scripts/report_part.tcl | $(PART)/logs
 	$(PART_RUN) flow/scripts/report_part.tcl 2>&1 | tee $(PART)/logs/report.log
 
-# Abstract and timing view of the placed partition for the top. A routed
-# view replaces it once the partition is routed.
-part-abstract: $(PART)/vtx_part.lef
+# Views of the placed partition, so that the top can be placed before the
+# partition is routed. Each corner is written in a session of its own.
+PLACED_VIEWS := $(PART)/placed/vtx_part.lef $(foreach corner,SS TT FF,$(PART)/placed/vtx_part_$(corner).lib)
+part-abstract: $(PLACED_VIEWS)
 
-$(PART)/vtx_part.lef: $(PART)/3_dpl.odb flow/scripts/abstract_part.tcl | $(PART)/logs
-	LEVEL=vtx_part ABSTRACT_STAGE=3_dpl $(OPENROAD) flow/scripts/abstract_part.tcl 2>&1 | tee $(PART)/logs/abstract.log
+$(PART)/placed/vtx_part_%.lib: $(PART)/3_dpl.odb $(PART)/views/vtx_part_model.sdc flow/scripts/abstract_part.tcl | $(PART)/logs
+	VIEW_CORNER=$* VIEW_SDC=$(PART)/views/vtx_part_model.sdc LEVEL=vtx_part openroad -no_init -threads 2 -exit \
+	  flow/scripts/abstract_part.tcl 2>&1 | tee $(PART)/logs/abstract_$*.log
+
+$(PART)/placed/vtx_part.lef: $(PART)/placed/vtx_part_SS.lib
+
+# clock tree, routing and final views
+part-cts: $(PART)/4_cts.odb
+part-grt: $(PART)/5_1_grt.odb
+part-route: $(PART)/5_2_route.odb
+part-final: $(PART)/6_final.odb
+part-views: $(PART_VIEWS)
+part-gds: $(PART)/6_final.gds
+
+$(PART)/4_cts.odb: $(PART)/3_dpl.odb flow/scripts/cts_part.tcl | $(PART)/logs
+	$(PART_RUN) flow/scripts/cts_part.tcl 2>&1 | tee $(PART)/logs/4_cts.log
+
+$(PART)/5_1_grt.odb: $(PART)/4_cts.odb flow/scripts/global_route_part.tcl | $(PART)/logs
+	mkdir -p $(PART)/reports
+	$(PART_RUN) flow/scripts/global_route_part.tcl 2>&1 | tee $(PART)/logs/5_1_grt.log
+
+$(PART)/5_2_route.odb: $(PART)/5_1_grt.odb flow/scripts/detail_route_part.tcl | $(PART)/logs
+	$(PART_RUN) flow/scripts/detail_route_part.tcl 2>&1 | tee $(PART)/logs/5_2_route.log
+
+$(PART)/6_final.odb: $(PART)/5_2_route.odb flow/scripts/final_part.tcl | $(PART)/logs
+	$(PART_RUN) flow/scripts/final_part.tcl 2>&1 | tee $(PART)/logs/6_final.log
+
+# The timing views come from the functional constraints with no driving cell
+# on the clock port, because write_timing_model would add that cell's delay
+# to every arc. Each corner is written in a session of its own, since with
+# several corners loaded every view gets the slow corner's delays.
+VIEW_CORNERS := SS TT FF
+PART_VIEWS := $(PART)/views/vtx_part.lef $(foreach corner,$(VIEW_CORNERS),$(PART)/views/vtx_part_$(corner).lib)
+
+$(PART)/views/vtx_part_model.sdc: constraints/vtx_part_func.sdc
+	mkdir -p $(@D)
+	{ echo "# vtx_part timing view constraints, written by make from $<"; \
+	  sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $<; } > $@
+	grep -q 'all_inputs -no_clocks' $@
+
+$(PART)/views/vtx_part_%.lib: $(PART)/6_final.odb $(PART)/views/vtx_part_model.sdc flow/scripts/views_part.tcl | $(PART)/logs
+	VIEW_CORNER=$* VIEW_SDC=$(PART)/views/vtx_part_model.sdc LEVEL=vtx_part openroad -no_init -threads 2 -exit \
+	  flow/scripts/views_part.tcl 2>&1 | tee $(PART)/logs/views_$*.log
+
+$(PART)/views/vtx_part.lef: $(PART)/views/vtx_part_SS.lib
+
+# Hand-off views besides the abstract and the timing views
+PART_HANDOFF := $(PART)/views/vtx_part.v $(PART)/views/vtx_part.spef $(PART)/views/vtx_part.gds \
+  $(PART)/views/vtx_part_func.sdc $(PART)/views/vtx_part_shift.sdc
+part-handoff: $(PART_VIEWS) $(PART_HANDOFF)
+
+$(PART)/views/vtx_part.v: $(PART)/6_final.odb
+	cp $(PART)/6_final.v $@
+
+$(PART)/views/vtx_part.spef: $(PART)/6_final.odb
+	cp $(PART)/6_final.spef $@
+
+$(PART)/views/vtx_part.gds: $(PART)/6_final.gds
+	cp $< $@
+
+$(PART)/views/vtx_part_%.sdc: constraints/vtx_part_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# GDS, merged with the cells' layouts by the flow's KLayout script. The
+# banks have no layout in the kit, so their cells stay empty.
+PART_ORFS_RESULTS := $(PART_ORFS)/results/asap7/vtx_part/base
+
+$(PART)/6_final.gds: $(PART)/6_final.odb | $(PART)/logs
+	mkdir -p $(PART_ORFS_RESULTS)
+	cp $(PART)/6_final.def $(PART_ORFS_RESULTS)/6_final.def
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/vtx_part/config.mk) \
+	  DESIGN_JSON=$(abspath $(PART_JSON)) WORK_HOME=$(PART_ORFS) \
+	  GDS_ALLOW_EMPTY='fakeregfile.*' do-gds 2>&1 | tee $(PART)/logs/6_gds.log
+	cp $(PART_ORFS_RESULTS)/6_final.gds $@
 
 part-early: $(PART)/3_gpl.odb
 	signoff run signoff/vtx_part.toml --early $(PART)/3_gpl.odb
@@ -84,6 +159,9 @@ $(TOP_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) $(TOP_SDC) $(TOP_CONFIG)
 
 top-early: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# sign-off
+include flow/signoff.mk
 
 # continuous integration
 include flow/ci.mk

@@ -2,7 +2,8 @@
 
 read_db $::env(PICTURE_DB)
 
-# Show cells, macros and blockages without the power grid
+# Show cells, macros and blockages without the power grid, and signal
+# wires where PICTURE_ROUTING is 1
 proc save_picture {} {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -12,7 +13,7 @@ proc save_picture {} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible [expr {[info exists ::env(PICTURE_ROUTING)] && $::env(PICTURE_ROUTING)}]
   gui::set_display_controls "Misc/Instances/*" visible true
   gui::set_display_controls "Blockages/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true

@@ -64,3 +64,6 @@ set unscanned_flops {u_input.scan_en_q*}
 # placement
 set padded_pin_count 5
 set place_density 0.60
+
+# routing
+set routing_adjustment 0.25
