@@ -14,6 +14,12 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan enable reaches the partitions and the clock gates through a
+# register in each domain, which holds it low in functional mode. The
+# register's QN output is held high, so that the enable's paths into every
+# partition's scan flops are not timed against the core clock.
+set_case_analysis 1 [get_pins {core_scan_en$_DFF_P_/QN ring_scan_en$_DFF_P_/QN}]
+
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

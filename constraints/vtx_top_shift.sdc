@@ -13,6 +13,11 @@ set_timing_derate -late 1.05
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The scan enable reaches the partitions and the clock gates through a
+# register in each domain, which holds it high in shift mode. The register's
+# QN output is held low to match.
+set_case_analysis 0 [get_pins {core_scan_en$_DFF_P_/QN ring_scan_en$_DFF_P_/QN}]
+
 # port environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

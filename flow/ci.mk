@@ -31,14 +31,14 @@ ci-function-top: ci-cases
 	signoff run signoff/vtx_top.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out build/signoff/ci_vtx_top 2>&1 | tee $(CI_LOGS)/vtx_top_function.log
 
-# partition through global placement, then the top on its abstract
+# partition through global placement, then the top on the placed partition's views
 ci-flow:
 	$(MAKE) --no-print-directory part-gpl > $(CI_LOGS)/part_flow.log 2>&1 || { tail -n 60 $(CI_LOGS)/part_flow.log; exit 1; }
 	@echo "ci: partition placed globally, log in $(CI_LOGS)/part_flow.log"
 	signoff run signoff/vtx_part.toml --early $(PART)/3_gpl.odb -j $(CI_CORES) \
 	  --out build/signoff/ci_vtx_part_early 2>&1 | tee $(CI_LOGS)/vtx_part_early.log
-	$(MAKE) --no-print-directory part-abstract top-place top-check > $(CI_LOGS)/top_flow.log 2>&1 || { tail -n 60 $(CI_LOGS)/top_flow.log; exit 1; }
+	$(MAKE) --no-print-directory part-abstract top-place top-check VTX_PART_VIEW_DIR=build/vtx_part/placed TOP_THREADS=$(CI_CORES) > $(CI_LOGS)/top_flow.log 2>&1 || { tail -n 60 $(CI_LOGS)/top_flow.log; exit 1; }
 	@echo "ci: top placed and checked, log in $(CI_LOGS)/top_flow.log"
 	scripts/scan_flush.sh vtx_part 2>&1 | tee $(CI_LOGS)/vtx_part_scan_flush.log
-	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) \
+	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) -D part_views=build/vtx_part/placed \
 	  --out build/signoff/ci_vtx_top_early 2>&1 | tee $(CI_LOGS)/vtx_top_early.log

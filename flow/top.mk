@@ -6,12 +6,17 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/vtx_top/base
 TOP_REPORTS = $(TOP_WORK)/reports
 TOP_SCRIPTS := $(CURDIR)/flow/scripts
 TOP_SDC ?= $(CURDIR)/constraints/vtx_top_func.sdc
+TOP_THREADS ?= 8
 
-# Partition abstract from the partition flow
-# The abstract stage writes both views; make knows it by its relative path.
-VTX_PART_VIEWS := build/vtx_part/vtx_part.lef
-VTX_PART_LEF ?= $(CURDIR)/build/vtx_part/vtx_part.lef
-VTX_PART_LIB ?= $(CURDIR)/build/vtx_part/vtx_part.lib
+# Partition views
+# The routed partition's views by default. CI places the top on the views of
+# the placed partition instead, with VTX_PART_VIEW_DIR set to
+# build/vtx_part/placed. Make knows the views by their relative paths.
+VTX_PART_VIEW_DIR ?= build/vtx_part/views
+VTX_PART_VIEWS = $(VTX_PART_VIEW_DIR)/vtx_part.lef
+VTX_PART_LEF = $(CURDIR)/$(VTX_PART_VIEW_DIR)/vtx_part.lef
+VTX_PART_LIB = $(CURDIR)/$(VTX_PART_VIEW_DIR)/vtx_part_SS.lib
+VTX_PART_LIB_FF = $(CURDIR)/$(VTX_PART_VIEW_DIR)/vtx_part_FF.lib
 
 # The platform overwrites DONT_USE_CELLS, so the full list is given on the
 # command line. DFFHQx4 is left out because it has no scan twin.
@@ -20,7 +25,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   TOP_SDC=$(TOP_SDC) VTX_PART_LEF=$(VTX_PART_LEF) VTX_PART_LIB="$(VTX_PART_LIB)" \
-  TOP_REPORTS=$(TOP_REPORTS) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)"
+  VTX_PART_LIB_SS="$(VTX_PART_LIB)" VTX_PART_LIB_FF="$(VTX_PART_LIB_FF)" \
+  TOP_REPORTS=$(TOP_REPORTS) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)"
 
 top_stage = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
@@ -65,3 +71,30 @@ TOP_CHECK_ODB ?= $(TOP_RESULTS)/3_2_place.odb
 top-check: $(TOP_CHECK_ODB)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_top.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan TOP_CHECK_ODB=$(TOP_CHECK_ODB)
+
+# Clock tree
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_2_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(VTX_PART_VIEW_DIR)/vtx_part.lef \
+  $(VTX_PART_VIEW_DIR)/vtx_part_FF.lib
+	$(call top_stage,top_cts.tcl,4_cts)
+
+# Routing
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_2_route.odb
+top-final: $(TOP_RESULTS)/6_final.odb
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_global_route.tcl
+	$(call top_stage,top_global_route.tcl,5_1_grt)
+
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SCRIPTS)/top_detail_route.tcl
+	$(call top_stage,top_detail_route.tcl,5_2_route)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/top_final.tcl
+	$(call top_stage,top_final.tcl,6_final)
+
+# GDS, merged with the cells' and the partition's layouts. The banks inside
+# the partition have no layout in the kit, so their cells stay empty.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb build/vtx_part/6_final.gds
+	$(TOP_ORFS) ADDITIONAL_GDS=$(CURDIR)/build/vtx_part/6_final.gds GDS_ALLOW_EMPTY='fakeregfile.*' do-gds

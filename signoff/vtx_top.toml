@@ -2,6 +2,10 @@
 include = "signoff/vtx_top.limits.toml"
 design = "designs/vtx_top.json"
 
+# The routed partition's views; CI passes those of the placed partition
+[vars]
+part_views = "build/vtx_part/views"
+
 [files]
 synth = "build/vtx_top/results/asap7/vtx_top/base/1_2_yosys.v"
 odb = "build/vtx_top/results/asap7/vtx_top/base/6_final.odb"
@@ -18,6 +22,9 @@ sdc = ["constraints/vtx_top_shift.sdc"]
 # The partition is hardened once and placed eight times
 [[macro]]
 name = "vtx_part"
+lef = "$part_views/vtx_part.lef"
+gds = "build/vtx_part/6_final.gds"
+lib = { SS = "$part_views/vtx_part_SS.lib", TT = "$part_views/vtx_part_TT.lib", FF = "$part_views/vtx_part_FF.lib" }
 
 # Each partition holds four banks
 [[macro]]
@@ -77,3 +84,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches the chains in layout"
+
+# Bump feed points on the M9 straps, one bump every 50 um for each rail, written
+# by scripts/bump_sources.tcl from the top's power grid
+[power]
+sources.VDD = [["M9", 20.184, 25.000], ["M9", 20.184, 75.000], ["M9", 20.184, 125.000], ["M9", 20.184, 175.000], ["M9", 20.184, 225.000], ["M9", 20.184, 275.000], ["M9", 80.184, 25.000], ["M9", 80.184, 75.000], ["M9", 80.184, 125.000], ["M9", 80.184, 175.000], ["M9", 80.184, 225.000], ["M9", 80.184, 275.000], ["M9", 120.184, 25.000], ["M9", 120.184, 75.000], ["M9", 120.184, 125.000], ["M9", 120.184, 175.000], ["M9", 120.184, 225.000], ["M9", 120.184, 275.000], ["M9", 180.184, 25.000], ["M9", 180.184, 75.000], ["M9", 180.184, 125.000], ["M9", 180.184, 175.000], ["M9", 180.184, 225.000], ["M9", 180.184, 275.000], ["M9", 220.184, 25.000], ["M9", 220.184, 75.000], ["M9", 220.184, 125.000], ["M9", 220.184, 175.000], ["M9", 220.184, 225.000], ["M9", 220.184, 275.000], ["M9", 280.184, 25.000], ["M9", 280.184, 75.000], ["M9", 280.184, 125.000], ["M9", 280.184, 175.000], ["M9", 280.184, 225.000], ["M9", 280.184, 275.000], ["M9", 320.184, 25.000], ["M9", 320.184, 75.000], ["M9", 320.184, 125.000], ["M9", 320.184, 175.000], ["M9", 320.184, 225.000], ["M9", 320.184, 275.000], ["M9", 380.184, 25.000], ["M9", 380.184, 75.000], ["M9", 380.184, 125.000], ["M9", 380.184, 175.000], ["M9", 380.184, 225.000], ["M9", 380.184, 275.000], ["M9", 420.184, 25.000], ["M9", 420.184, 75.000], ["M9", 420.184, 125.000], ["M9", 420.184, 175.000], ["M9", 420.184, 225.000], ["M9", 420.184, 275.000], ["M9", 480.184, 25.000], ["M9", 480.184, 75.000], ["M9", 480.184, 125.000], ["M9", 480.184, 175.000], ["M9", 480.184, 225.000], ["M9", 480.184, 275.000], ["M9", 520.184, 25.000], ["M9", 520.184, 75.000], ["M9", 520.184, 125.000], ["M9", 520.184, 175.000], ["M9", 520.184, 225.000], ["M9", 520.184, 275.000]]
+sources.VSS = [["M9", 50.184, 25.000], ["M9", 50.184, 75.000], ["M9", 50.184, 125.000], ["M9", 50.184, 175.000], ["M9", 50.184, 225.000], ["M9", 50.184, 275.000], ["M9", 90.184, 25.000], ["M9", 90.184, 75.000], ["M9", 90.184, 125.000], ["M9", 90.184, 175.000], ["M9", 90.184, 225.000], ["M9", 90.184, 275.000], ["M9", 150.184, 25.000], ["M9", 150.184, 75.000], ["M9", 150.184, 125.000], ["M9", 150.184, 175.000], ["M9", 150.184, 225.000], ["M9", 150.184, 275.000], ["M9", 190.184, 25.000], ["M9", 190.184, 75.000], ["M9", 190.184, 125.000], ["M9", 190.184, 175.000], ["M9", 190.184, 225.000], ["M9", 190.184, 275.000], ["M9", 250.184, 25.000], ["M9", 250.184, 75.000], ["M9", 250.184, 125.000], ["M9", 250.184, 175.000], ["M9", 250.184, 225.000], ["M9", 250.184, 275.000], ["M9", 290.184, 25.000], ["M9", 290.184, 75.000], ["M9", 290.184, 125.000], ["M9", 290.184, 175.000], ["M9", 290.184, 225.000], ["M9", 290.184, 275.000], ["M9", 350.184, 25.000], ["M9", 350.184, 75.000], ["M9", 350.184, 125.000], ["M9", 350.184, 175.000], ["M9", 350.184, 225.000], ["M9", 350.184, 275.000], ["M9", 390.184, 25.000], ["M9", 390.184, 75.000], ["M9", 390.184, 125.000], ["M9", 390.184, 175.000], ["M9", 390.184, 225.000], ["M9", 390.184, 275.000], ["M9", 450.184, 25.000], ["M9", 450.184, 75.000], ["M9", 450.184, 125.000], ["M9", 450.184, 175.000], ["M9", 450.184, 225.000], ["M9", 450.184, 275.000], ["M9", 490.184, 25.000], ["M9", 490.184, 75.000], ["M9", 490.184, 125.000], ["M9", 490.184, 175.000], ["M9", 490.184, 225.000], ["M9", 490.184, 275.000]]

@@ -1,11 +1,27 @@
 # vtx_top stage setup
 
-proc load_top {stage} {
+# Load a stage database. With corners, the slow and fast corners are both
+# loaded, each with the partition's own timing view, for hold repair.
+proc load_top {stage {corners {}}} {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  foreach liberty $::env(LIB_FILES) {
-    read_liberty $liberty
+  if {$corners eq ""} {
+    foreach liberty $::env(LIB_FILES) {
+      read_liberty $liberty
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
+      foreach liberty [concat $::env($libraries) $::env(VTX_PART_LIB_$corner)] {
+        read_liberty -corner $corner $liberty
+      }
+    }
   }
   read_db $::env(RESULTS_DIR)/$stage.odb
+
+  # Time the clocks as built once the tree is in the database, so that the
+  # port budgets count from the registers' mean clock arrival.
+  set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 
   # Stop on any warning from the constraints, because a name that matches
   # nothing is only a warning to the timer.
@@ -14,9 +30,12 @@ proc load_top {stage} {
     puts $sdc_messages
     error "$::env(TOP_SDC) does not read cleanly"
   }
-  puts "Loaded $stage.odb with [file tail $::env(TOP_SDC)]"
+  puts "Loaded $stage.odb with [file tail $::env(TOP_SDC)], corners [expr {$corners eq "" ? "SS" : $corners}], clock tree built $::clock_tree_built"
 
+  # Set the wire model. Clock nets are estimated on the trunk's upper layer,
+  # because the platform's clock model has about 2.7 times its resistance.
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer [lindex [split $::env(TOP_CLOCK_TRUNK_LAYERS) -] end]
   set_dont_use $::env(DONT_USE_CELLS)
 
   # Apply the manufacturability rules

@@ -71,3 +71,10 @@ export TOP_PDN_MESH_PITCH_UM = 20
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree and routing
+# The slow and fast views of the partition are both read from the clock tree
+# on, for hold repair at the fast corner.
+export VTX_PART_LIB_SS
+export VTX_PART_LIB_FF
+export TOP_ROUTING_ADJUSTMENT = 0.25

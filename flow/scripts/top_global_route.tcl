@@ -1,0 +1,36 @@
+# vtx_top global route
+
+source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
+load_top 4_cts {SS FF}
+
+# route on the top's layers
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $::env(TOP_ROUTING_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
+
+# Repair on global-route parasitics. The scan enable is freed during hold
+# repair, as in the clock tree stage.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_pin_swap
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
