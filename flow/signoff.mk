@@ -70,7 +70,7 @@ check-floorplan-top: top-final
 
 check-figures: part-final top-final
 	mkdir -p $(CHECK_LOGS)
-	FIGURES_DB=$(PART)/6_final.odb LEVEL=vtx_part openroad -no_init -exit scripts/layout_figures.tcl 2>&1 \
+	LAYOUT_DB=$(PART)/6_final.odb openroad -no_init -exit scripts/layout_figures.tcl 2>&1 \
 	  | tee $(CHECK_LOGS)/figures_vtx_part.log
-	FIGURES_DB=$(TOP_FINAL).odb LEVEL=vtx_top openroad -no_init -exit scripts/layout_figures.tcl 2>&1 \
+	LAYOUT_DB=$(TOP_FINAL).odb openroad -no_init -exit scripts/layout_figures.tcl 2>&1 \
 	  | tee $(CHECK_LOGS)/figures_vtx_top.log
