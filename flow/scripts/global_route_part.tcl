@@ -22,10 +22,13 @@ repair_timing -setup -setup_margin 5 -skip_pin_swap
 unset_case_analysis [get_ports $scan_enable_port]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports $scan_enable_port]
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
+
+# Route every net again from scratch. The incremental route after repair
+# gives the clock nets that it reroutes the full signal layer range, which
+# left trunk wires on the lower layers.
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # report both corners
 estimate_parasitics -global_routing

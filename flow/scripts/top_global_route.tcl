@@ -10,22 +10,28 @@ set_global_routing_layer_adjustment $signal_layers $::env(TOP_ROUTING_ADJUSTMENT
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
-# Repair on global-route parasitics. The scan enable is freed during hold
-# repair, as in the clock tree stage.
+# Repair on global-route parasitics. The scan enable is freed during design
+# and hold repair, as in the clock tree stage. The hold margin covers the
+# partitions' views, whose hold reads up to 18 ps better than flat timing.
 estimate_parasitics -global_routing
+free_scan_enable
 repair_design
+hold_scan_enable
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
+free_scan_enable
+repair_timing -hold -hold_margin 25 -max_buffer_percent 40
+hold_scan_enable
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
+
+# Route every net again from scratch. The incremental route after repair
+# gives the clock nets that it reroutes the full signal layer range, which
+# left trunk wires on the lower layers.
+global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_worst_slack -max
