@@ -20,6 +20,30 @@ foreach inst $partitions {
   [$inst findITerm clk] disconnect
 }
 
+# Buffer each clock port beside its pin, ahead of the multiplexers
+proc buffer_port {port_name master} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set pin_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    lappend loads $iterm
+    $iterm disconnect
+  }
+  set inst [odb::dbInst_create $block $master port_buffer_$port_name]
+  set net [odb::dbNet_create $block port_buffer_${port_name}_out]
+  [$inst findITerm A] connect $port_net
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  $inst setLocation [expr {[$pin_box xMax] + 500}] [$pin_box yMin]
+  $inst setPlacementStatus PLACED
+}
+foreach port_name {clk ring_clk scan_clk} {
+  buffer_port $port_name $buffer_master
+}
+
 # Hold each clock multiplexer next to its clock pin. The tree builder would
 # otherwise move it to the middle of its tree, and the port would drive a
 # wire across half the die.
@@ -34,7 +58,7 @@ foreach inst $multiplexers {
 # build the register trees in LVT buffers
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 40 -apply_ndr none
 foreach inst $multiplexers {
   $inst setPlacementStatus PLACED
 }
@@ -112,10 +136,21 @@ proc build_column_trunk {prefix input_net column_x spine_y master} {
   return $column_nets
 }
 
+# Drive each partition's clock pin from a buffer of its own beside the pin,
+# so that the column net is a trunk net and stays on M6 and M7. The router
+# counts a net that reaches the partition's clock pin as a leaf net.
 set column_nets [build_column_trunk partition_clock $root_net $column_x $spine_y $buffer_master]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach column {0 1 2 3} {
   foreach entry [dict get $columns [lindex $column_keys $column]] {
-    [[lindex $entry 0] findITerm clk] connect [lindex $column_nets $column]
+    set inst [lindex $entry 0]
+    set clock_pin [$inst findITerm clk]
+    set box [$clock_pin getBBox]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set buffer_y [expr {$pin_y < $spine_y ? $pin_y + $row_height : $pin_y - 2 * $row_height}]
+    set pin_net [add_clock_buffer partition_clock_pin$column[expr {$pin_y < $spine_y ? {s} : {n}}] \
+      $buffer_master [lindex $column_nets $column] [lindex $entry 1] $buffer_y]
+    $clock_pin connect $pin_net
   }
 }
 
@@ -136,7 +171,7 @@ proc tree_source {net} {
 }
 
 # Move the core clock's gates onto a trunk of their own from the register
-# tree's root, next to their column. On the register tree they sit at the
+# tree's root, next to their column, each behind a buffer of its own. On the register tree they sit at the
 # leaf level, and their own trees then clock the gated registers one gate and
 # two buffer levels after the others.
 set gate_nets [build_column_trunk gate_clock $register_net $column_x $spine_y $buffer_master]
@@ -157,7 +192,8 @@ foreach inst [$block getInsts] {
     }
   }
   $clock_pin disconnect
-  $clock_pin connect [lindex $gate_nets $nearest]
+  lassign [$inst getLocation] gate_x gate_y
+  $clock_pin connect [add_clock_buffer gate_clock_pin$moved_gates $delay_master [lindex $gate_nets $nearest] $gate_x $gate_y]
   incr moved_gates
 }
 puts "clock tree: $moved_gates core clock gates on the gate trunk"
@@ -240,6 +276,36 @@ for {set step 0} {$step < 24} {incr step} {
     set register_root [$block findInst register_clock_delay$step]
   }
 }
+
+# Balance the ring clock's tree against the core registers the same way. In
+# shift mode both trees carry scan_clk, and the ring's handshake and
+# transfer paths into the core are then timed within one clock.
+set ring_mux [$block findInst u_ring_clock_mux.u_mux]
+set ring_net [[$ring_mux findITerm Y] getNet]
+set loads {}
+foreach iterm [$ring_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend loads $iterm
+    $iterm disconnect
+  }
+}
+lassign [$ring_mux getLocation] ring_x ring_y
+set ring_root_net [add_clock_buffer ring_clock_root $buffer_master $ring_net $ring_x $ring_y]
+foreach iterm $loads {
+  $iterm connect $ring_root_net
+}
+set ring_root [$block findInst ring_clock_root]
+for {set step 0} {$step < 24} {incr step} {
+  estimate_parasitics -placement
+  set core_mean [mean_clock_arrival clk SS]
+  set ring_mean [mean_clock_arrival ring_clk SS]
+  puts [format "clock tree: core registers %.1f ps, ring registers %.1f ps" $core_mean $ring_mean]
+  if {$ring_mean > $core_mean - 12.0} {
+    break
+  }
+  insert_delay ring_clock_delay$step $delay_master $ring_root
+  set ring_root [$block findInst ring_clock_delay$step]
+}
 detailed_placement
 
 # Give the trunk nets single width and double spacing on M6 and M7. On a
@@ -277,11 +343,13 @@ puts "clock tree: hold violations before repair, [sta::endpoint_violation_count 
 
 # Repair setup, then hold at the fast corner. The scan enable is freed during
 # hold repair, so that the shift paths between flops are repaired too.
+free_scan_enable
 repair_design
+hold_scan_enable
 repair_timing -setup -setup_margin 10 -skip_pin_swap
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
-set_case_analysis 0 [get_ports scan_en]
+free_scan_enable
+repair_timing -hold -hold_margin 25 -max_buffer_percent 40
+hold_scan_enable
 detailed_placement
 check_placement -verbose
 

@@ -44,3 +44,16 @@ proc load_top {stage {corners {}}} {
   set ::reserved_track_layers $::env(TOP_RESERVED_LAYERS)
   uplevel #0 source $::env(TOP_RULES_TCL)
 }
+
+# Free the scan enable and its registered copies from their functional case
+# analysis, so that repair buffers their nets and repairs the shift paths,
+# and hold them again afterwards.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_pins {core_scan_en$_DFF_P_/QN ring_scan_en$_DFF_P_/QN}]
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_pins {core_scan_en$_DFF_P_/QN ring_scan_en$_DFF_P_/QN}]
+}
