@@ -46,17 +46,48 @@ column 1 registers sit just east of it.
 Clocks
 ------
 
-``clk`` enters on the west edge and passes the shift-mode multiplexer in the
-spine. At the top its trunk runs along the spine on M6 and M7 and taps each
-column. Each partition's clock pin is at the middle of its pin edge, and its
-trunk runs on M4 and M5 above the leaf buffers. The top's tree is balanced
-against the partitions' insertion delay taken from their timing views.
-``ring_clk`` has its own small tree in the west part of the spine, where the
-ring and the core side of its handshake sit.
+``clk`` enters on the west edge and passes the shift-mode multiplexer, which
+is held beside its pin while the tree is built. A root buffer beside the
+multiplexer drives three parts of the core clock's tree:
+
+* the top's register tree, built by ``clock_tree_synthesis`` without the
+  partitions;
+* an H-tree along the spine (centre, two halves, four columns) to the
+  partitions' clock pins, one column buffer for the partitions above and
+  below the spine;
+* a second H-tree of the same shape from the register tree's root to the
+  core clock's 17 gates, each on the buffer of its column, so that a gate
+  and its own tree take the place of the register tree's lower levels.
+
+The top's registers must be clocked at the mean arrival of the partitions'
+registers, which is the partition pin's arrival plus the midpoint of the
+insertion delay in the partition's timing view (155 to 214 ps at SS).
+``top_cts.tcl`` measures both at SS and puts delay buffers ahead of the side
+that arrives first until they are within 12 ps. The trunk nets, those above
+the leaf buffers, get a rule of single width and double spacing on M6 and
+M7. ``ring_clk`` has its own small tree in the west part of the spine,
+where the ring and the core side of its handshake sit.
+
+In the partition, the tree is built from the clock pin with LVT buffers,
+and the clock layer range puts its non-leaf nets on M4 and M5. The banks
+are on a tree of their own and are clocked about 150 ps before the
+registers, which the bank paths absorb.
 
 Clock gates are ICG cells behind the clock gate wrapper, with the test
-enable on ``scan_en``. Wide register banks that load rarely, such as the
-candidate store entries and the configuration copies, are gated.
+enable on a registered copy of ``scan_en``. Wide register banks that load
+rarely, such as the candidate store entries and the configuration copies,
+are gated. The SDCs set no slew limit on clock paths beyond Liberty's, so
+the clock slew is judged by the sign-off command alone.
+
+Timing repair
+-------------
+
+Each level is repaired by its own stage scripts with the slow (SS) and fast
+(FF) corners loaded together: setup at SS, hold at FF with a 12 ps margin
+after the clock tree and 10 ps after global route. During hold repair the
+scan enable is freed from its functional case analysis, so that the shift
+paths between neighbouring flops are repaired as well. The top reads the
+partition's SS and FF views for this.
 
 Power
 -----
@@ -67,6 +98,25 @@ M7 straps with via stacks down to the partitions' M5 straps, and an M8 and
 M9 mesh that carries the current across the die. The top is fed at bump
 sites on a 50 um pitch per rail. The 3% static drop is shared as 0.6% in the
 partition and 2.4% at the top, and each SRAM counts 1.2 mW.
+
+Routing and views
+-----------------
+
+The partition routes on M1 to M5 and the top on M1 to M7, with a global
+route adjustment of 0.25 on every layer. Both levels are filled with fill
+and decap cells of all three flavours after detailed routing, and their
+parasitics are extracted with the platform's rules, which serve every
+corner.
+
+The partition's hand-off views are written by ``make part-handoff`` into
+``build/vtx_part/views``: the LEF abstract, Liberty at SS, TT and FF, the
+netlist, the SPEF, the GDS and the functional and shift SDCs. Each Liberty
+view is written in a session with its corner alone, from the functional SDC
+with no driving cell on the clock port (``vtx_part_model.sdc``), because
+``write_timing_model`` would otherwise count the driver into every arc. The
+top is placed and routed on these views. CI places the top on the same views
+of the placed partition, written with a trial clock tree, in
+``build/vtx_part/placed``.
 
 Manufacturability rules
 -----------------------

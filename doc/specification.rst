@@ -490,3 +490,10 @@ ignored. After every exit from ``shift`` mode both resets must be asserted
 together, overlapping for at least 3 ``ring_clk`` cycles, because scan
 shift leaves arbitrary values in the ring's request and shadow registers and
 in the banks.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``fe091e5``, after the first pass of both levels
+to GDS. A later change to the RTL needs a reason from a report, a review or
+a failing test, and its commit states that reason.

@@ -72,6 +72,45 @@ vtx_top     8 of 8  100% / 100%    28 of 30           17 of 20
 The branch not covered in the partition is the radicand clamp of the
 solver, which no input from a legal top reaches.
 
+Netlist and layout checks
+-------------------------
+
+Besides the sign-off command, the project runs its own scripts on the final
+netlists and databases. ``make signoff`` runs all of them after both
+levels' sign-off runs.
+
+========================================= =====================================================
+Script                                    What it checks
+========================================= =====================================================
+``scripts/scan_flush.sh``                 shifts a pattern through every scan chain of a
+                                          level's netlist and compares what comes out
+``scripts/reset_four_state.sh``           starts every flop and SRAM word at X in Icarus,
+                                          applies the resets at their minimum length, and
+                                          fails if a control output or control register is
+                                          X after reset or while frames pass
+``scripts/flat_timing.sh``                times the top with all eight partitions flat in
+                                          sta, in both modes at SS and FF, per path group
+                                          and for the paths across partition pins
+``scripts/rule_check.sh``                 the three manufacturability rules on a routed
+                                          database
+``scripts/check_floorplan.tcl``,          outline, rows, pins, banks, keep-out, channels,
+``scripts/check_floorplan_top.tcl``       routing layers and scan chains against the plan
+``scripts/layout_figures.tcl``            utilization with and without padding, channels and
+                                          SLVT share, and the outline that 52% gives
+========================================= =====================================================
+
+Each was seen to fail once on a bad input: the scan flush on a netlist with
+a broken chain, the reset simulation on a netlist whose partition reset
+register was tied off, the flat timing on a top SPEF without one
+partition's nets, and the rule check on databases with a planted violation
+of each rule.
+
+The reset simulation counts ``scan_out`` as information only, because in
+functional mode it carries the last flop of a chain, which may be a data
+flop without a reset. It runs one power-up with both resets together at the
+minimum length. Resets alone and in mid-traffic are run by the testbenches
+on RTL only.
+
 Surviving mutants
 -----------------
 
