@@ -11,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 rtl_files = $(if $(wildcard $(1)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
 
 .PHONY: part-synth part-floorplan part-scan part-pdn part-gpl part-place part-report part-abstract part-early
-.PHONY: part-cts part-grt part-route part-final part-views part-gds part-handoff
+.PHONY: part-cts part-grt part-route part-eco part-final part-views part-gds part-handoff
 .PHONY: top-netlist top-early clean-part
 
 # partition
@@ -76,6 +76,7 @@ $(PART)/placed/vtx_part.lef: $(PART)/placed/vtx_part_SS.lib
 part-cts: $(PART)/4_cts.odb
 part-grt: $(PART)/5_1_grt.odb
 part-route: $(PART)/5_2_route.odb
+part-eco: $(PART)/5_3_eco.odb
 part-final: $(PART)/6_final.odb
 part-views: $(PART_VIEWS)
 part-gds: $(PART)/6_final.gds
@@ -90,7 +91,11 @@ $(PART)/5_1_grt.odb: $(PART)/4_cts.odb flow/scripts/global_route_part.tcl | $(PA
 $(PART)/5_2_route.odb: $(PART)/5_1_grt.odb flow/scripts/detail_route_part.tcl | $(PART)/logs
 	$(PART_RUN) flow/scripts/detail_route_part.tcl 2>&1 | tee $(PART)/logs/5_2_route.log
 
-$(PART)/6_final.odb: $(PART)/5_2_route.odb flow/scripts/final_part.tcl | $(PART)/logs
+# Timing ECO on the routed database by flavour swaps
+$(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/scripts/eco_part.tcl | $(PART)/logs
+	LEVEL=vtx_part openroad -no_init -threads 4 -exit flow/scripts/eco_part.tcl 2>&1 | tee $(PART)/logs/5_3_eco.log
+
+$(PART)/6_final.odb: $(PART)/5_3_eco.odb flow/scripts/final_part.tcl | $(PART)/logs
 	$(PART_RUN) flow/scripts/final_part.tcl 2>&1 | tee $(PART)/logs/6_final.log
 
 # The timing views come from the functional constraints with no driving cell
