@@ -7,7 +7,8 @@ source flow/scripts/load.tcl
 # route on the partition's layers
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-pin_access
+# Route without computing pin access first. With pin access, the router gave
+# the trunk nets guides on the lower layers along their length.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # Repair on global-route parasitics. The scan enable is freed during hold
@@ -25,9 +26,8 @@ set_case_analysis 0 [get_ports $scan_enable_port]
 detailed_placement
 check_placement -verbose
 
-# Route every net again from scratch. The incremental route after repair
-# gives the clock nets that it reroutes the full signal layer range, which
-# left trunk wires on the lower layers.
+# Route every net again from scratch after repair, so that every net has
+# its guides from one route.
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
 # report both corners

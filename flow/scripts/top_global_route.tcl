@@ -7,7 +7,8 @@ load_top 4_cts {SS FF}
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $::env(TOP_ROUTING_ADJUSTMENT)
-pin_access
+# Route without computing pin access first. With pin access, the router gave
+# the trunk nets guides on the lower layers along their length.
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 # Repair on global-route parasitics. The scan enable is freed during design
@@ -28,9 +29,8 @@ hold_scan_enable
 detailed_placement
 check_placement -verbose
 
-# Route every net again from scratch. The incremental route after repair
-# gives the clock nets that it reroutes the full signal layer range, which
-# left trunk wires on the lower layers.
+# Route every net again from scratch after repair, so that every net has
+# its guides from one route.
 global_route -congestion_iterations 50 -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
