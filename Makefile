@@ -92,7 +92,8 @@ $(PART)/5_2_route.odb: $(PART)/5_1_grt.odb flow/scripts/detail_route_part.tcl | 
 	$(PART_RUN) flow/scripts/detail_route_part.tcl 2>&1 | tee $(PART)/logs/5_2_route.log
 
 # Timing ECO on the routed database by flavour swaps
-$(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/scripts/eco_part.tcl | $(PART)/logs
+$(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/scripts/extract_part.tcl flow/scripts/eco_part.tcl | $(PART)/logs
+	LEVEL=vtx_part openroad -no_init -threads 4 -exit flow/scripts/extract_part.tcl 2>&1 | tee $(PART)/logs/5_2_extract.log
 	LEVEL=vtx_part openroad -no_init -threads 4 -exit flow/scripts/eco_part.tcl 2>&1 | tee $(PART)/logs/5_3_eco.log
 
 $(PART)/6_final.odb: $(PART)/5_3_eco.odb flow/scripts/final_part.tcl | $(PART)/logs

@@ -50,4 +50,29 @@ Fix
   around them (0.57 um cells on both levels), and counts nets that drive
   registers, macros, clock gates or partition clock pins as leaves.
 
-The results after the fix are in the run table.
+Result
+------
+
+The guides are now right: after the stage, the trunk nets' guides below M4
+lie at their pins only (``clknet_6_21_0_clk_regs``: 12 um each of M1 to M3
+guides at its pins, 50 um of M4 and 70 um of M5). The detailed router still
+leaves them on some nets, so the routed partition keeps 380 trunk shapes
+below M4 outside the pins' routing cells, the farthest 19.6 um from a pin:
+
+::
+
+  rule_check: FAIL  380 trunk shapes below M4 away from the pins, 7552 on M4-M5
+  rule_check: note  lower layers reach 19.577 um beyond a pin on clknet_6_21_0_clk_regs
+
+=============================== ============ ================
+Partition run                   guides       trunk shapes
+                                             below M4
+=============================== ============ ================
+``pin_access``, incremental     43 um of M3  495
+``pin_access``, full re-route   43 um of M3  442
+no ``pin_access``, full routes  at pins      380
+=============================== ============ ================
+
+The detailed router takes no layer range for a single net. Routing the
+trunk nets first on M4 and M5 alone and holding them fixed is the next
+step; it was not tried in this pass.

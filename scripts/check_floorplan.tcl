@@ -52,12 +52,16 @@ foreach row [$block getRows] {
 }
 verdict [expr {[dict size $row_positions] % 2 == 0}] "[dict size $row_positions] rows"
 
-# measure utilisation (standard cells, taps and macros over the core) and the SLVT share
+# Measure utilisation (standard cells, taps and macros over the core) and
+# the SLVT share. Fill and decap cells of a routed database are left out.
 set used 0.0
 set logic_cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   if {[$master isCore] && [$master getType] ne "CORE_WELLTAP" && ![string match ENDCAP* [$master getType]]} {
     incr logic_cells

@@ -7,11 +7,8 @@ source flow/scripts/load.tcl
 set eco_setup_margin 5
 set eco_hold_margin 2
 
-# Time the routed partition on extracted parasitics, read into each corner
-# on its own, because the extraction annotates one corner only.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
+# Time the routed partition on its extracted parasitics, read into each
+# corner on its own
 foreach corner $corners {
   read_spef -corner $corner $build_dir/5_2_route.spef
 }
