@@ -26,10 +26,14 @@ repair_design
 hold_scan_enable
 detailed_placement
 route_and_estimate
+# Setup repair keeps the repeaters, which it would otherwise remove from
+# long nets, such as the scan links between partitions, whose slew then
+# needs them again.
 foreach pass {1 2} {
-  repair_timing -setup -setup_margin 5 -skip_pin_swap
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   free_scan_enable
   repair_timing -hold -hold_margin 25 -max_buffer_percent 40
+  repair_design
   hold_scan_enable
   detailed_placement
   route_and_estimate
