@@ -92,12 +92,16 @@ partition's SS and FF views for this.
 Power
 -----
 
-The partition grid has M1 and M2 rails and M5 straps, which are its supply
-pins. The top grid has rails and M5 straps in the spine, single-track M6 and
-M7 straps with via stacks down to the partitions' M5 straps, and an M8 and
-M9 mesh that carries the current across the die. The top is fed at bump
-sites on a 50 um pitch per rail. The 3% static drop is shared as 0.6% in the
-partition and 2.4% at the top, and each SRAM counts 1.2 mW.
+The partition grid has M1 and M2 rails and M5 straps (0.12 um every 2.7
+um), which are its supply pins. The top grid has rails and M5 straps in the
+spine, single-track M6 and M7 straps on every 40th track with via stacks
+down to the partitions' M5 straps, and an M8 and M9 mesh of 1.6 um straps,
+one for each rail every 6.4 um, that carries the current across the die.
+The top is fed at 16 um bumps on a 50 um pitch for each rail, each given to
+the sign-off command as four points along every M9 strap of its rail under
+the bump (``scripts/bump_sources.tcl`` writes them). The 3% static drop is
+shared as 0.6% in the partition and 2.4% at the top, and each SRAM counts
+1.2 mW.
 
 Routing and views
 -----------------

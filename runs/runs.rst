@@ -1,10 +1,11 @@
 Runs
 ====
 
-Every run below was made on ASAP7 with the slow corner (SS) and the
-functional SDC at 892.857 ps, with placement parasitics and ideal clocks.
-Hold, DRC and overflow columns read "not run" where the stage that gives
-them was not reached.
+Every run below was made on ASAP7 with the functional SDC at 892.857 ps.
+Placement runs have placement parasitics and ideal clocks; routed runs are
+timed by the sign-off command on extracted parasitics, setup at SS and hold
+at FF. Hold, DRC and overflow columns read "not run" where the stage that
+gives them was not reached.
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,47 @@ them was not reached.
      - not run
      - spine 8.1%, die 539.136 x 289.98 um
      - this table
+   * - partition routed, first pass
+     - vtx_part
+     - GDS, whole sign-off
+     - +22.6
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 49.4% of 14,305 um2 core
+     - partition route
+   * - partition, trunk routing and ECO
+     - vtx_part
+     - GDS, whole sign-off
+     - +16.1
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+     - 49.4%, 51.6% with padding
+     - trunk layers
+   * - top, tree builder alone
+     - vtx_top
+     - global route, stopped
+     - not kept
+     - not kept
+     - 3,108 hold buffers
+     - not converged
+     - not run
+     - spine 8.1%
+     - top clock tree
+   * - top, balanced trees, 20 um mesh
+     - vtx_top
+     - GDS, whole sign-off
+     - +93.4
+     - 0
+     - -226 (shift, SS)
+     - 0
+     - 0 judged
+     - spine 9.2%
+     - top power grid
+TOP_FINAL_ROW
 
 Last partition placement (report excerpt)::
 
