@@ -105,6 +105,20 @@ register was tied off, the flat timing on a top SPEF without one
 partition's nets, and the rule check on databases with a planted violation
 of each rule.
 
+On the final netlists and databases of the first pass to GDS:
+
+=========================== ============================== ==============================
+Check                       vtx_part                       vtx_top
+=========================== ============================== ==============================
+scan flush                  4 of 4 chains (1,868 flops)    5 of 5 chains
+four-state reset            passes                         passes
+floorplan and scan targets  pass                           pass
+rule check                  trunk: 381 shapes below M4;    trunk: 260 shapes below M6;
+                            padding passes                 tracks and padding pass
+flat timing                 (within the top)               setup +16.0 ps; hold -2.5 ps
+                                                           (func, FF), -11.5 ps (shift, FF)
+=========================== ============================== ==============================
+
 The reset simulation counts ``scan_out`` as information only, because in
 functional mode it carries the last flop of a chain, which may be a data
 flop without a reset. It runs one power-up with both resets together at the
