@@ -141,3 +141,12 @@ technology LEF's grid. Between two reserved tracks 0.224 um is free, so only
 single-width (0.032 um) wires fit there. The top's clock trunk is therefore
 single width with double spacing on the middle free track, and its M6 and M7
 straps are single-track wires.
+
+``scripts/rule_check.sh`` checks the routed databases. Leaf clock nets are
+those that drive registers, macros, clock gates or, at the top, the
+partitions' clock pins; every other clock net is a trunk net. A trunk
+shape below the trunk layers counts as pin access only inside the
+global-routing cells that hold one of the net's pins or the ring of cells
+around them (0.57 um cells). Every fourth M6 and M7 track must carry its
+blockage over the whole die and no shape, and every cell with five or more
+signal pins must have a free site on each side, fill and decap aside.

@@ -110,7 +110,22 @@ gives them was not reached.
      - 0 judged
      - spine 9.2%
      - top power grid
-TOP_FINAL_ROW
+   * - top, final pass
+     - vtx_top
+     - GDS, whole sign-off
+     - +57.5
+     - 0
+     - -30.8 (shift, FF)
+     - 0
+     - 0 judged
+     - spine 10.7% of rows
+     - top clock tree, top power grid
+
+The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
+read the pending list as it stood before the run, so it ended SIGNOFF FAIL
+on checks that passed while a row for them was still listed. Its failing
+items are electrical, slack, clocks, ir and levels, which the committed
+pending list carries with their figures.
 
 Last partition placement (report excerpt)::
 

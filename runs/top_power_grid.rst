@@ -31,7 +31,7 @@ Grid                               VDD drop    VSS drop    Run
 mesh 20 um, M6/M7 every 40 tracks  10.1%       11.3%       whole run
 mesh 6.4 um, M6/M7 every 40        3.16%       3.07%       ``--only ir``
 mesh 6.4 um, M6/M7 every 16        not run     not run     congested
-mesh 6.4 um, M6/M7 every 40        RESULT_VDD  RESULT_VSS  whole run
+mesh 6.4 um, M6/M7 every 40        3.16%       3.07%       whole run
 ================================== =========== =========== ============
 
 The partition's own drop (0.33% against its 0.6% share) comes on top. The
