@@ -42,7 +42,7 @@ estimates.
 | SLVT | at most 32% of cells per level | partition 10.3%, top 4.2% | `scripts/layout_figures.tcl` |
 | routing layers | M1-M5 partition, M1-M7 top | met at both levels | `signoff` routing |
 | static IR drop | 0.6% partition, 2.4% top | partition 0.33%, top 3.16% (VDD), 3.07% (VSS) | `signoff` ir |
-| DRC, LVS | clean | partition 0 violations, LVS passes; top 0 judged DRC violations, LVS passes | `signoff` drc, lvs |
+| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 169, top 314 of 1,566); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
 | manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 381 shapes below M4 in the partition and 260 below M6 at the top | `scripts/rule_check.sh` |
 | coverage | 90% of lines and branches | partition 100% and 99.2%, top 100% and 100% | `signoff` coverage, in CI |
 | mutants | 26 of 30 and 14 of 20 | partition 29 and 15, top 28 and 17 | `signoff` mutants, whole runs |
