@@ -112,7 +112,8 @@ $(PART)/views/vtx_part_model.sdc: constraints/vtx_part_func.sdc
 	  sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $<; } > $@
 	grep -q 'all_inputs -no_clocks' $@
 
-$(PART)/views/vtx_part_%.lib: $(PART)/6_final.odb $(PART)/views/vtx_part_model.sdc flow/scripts/views_part.tcl | $(PART)/logs
+$(PART)/views/vtx_part_%.lib: $(PART)/6_final.odb $(PART)/views/vtx_part_model.sdc flow/scripts/views_part.tcl \
+  flow/scripts/view_arrivals.tcl | $(PART)/logs
 	VIEW_CORNER=$* VIEW_SDC=$(PART)/views/vtx_part_model.sdc LEVEL=vtx_part openroad -no_init -threads 2 -exit \
 	  flow/scripts/views_part.tcl 2>&1 | tee $(PART)/logs/views_$*.log
 

@@ -119,9 +119,9 @@ the block's clock pin.
      - clean sign-off
 
 The timing views carry the tree as a minimum and a maximum clock tree path on
-the clock pins:
+the clock pins, without derating:
 
-.. list-table:: Clock tree paths in the timing views, rise, in ps (first pass)
+.. list-table:: Clock tree paths in the timing views, rise, in ps
    :header-rows: 1
 
    * - Clock
@@ -130,15 +130,15 @@ the clock pins:
      - FF
      - Source
    * - ``clk``
-     - 278.9 to 567.8
-     - 338.8 to 428.4
-     - 283.9 to 354.7
-     - ``make top-handoff``
+     - 444.2 to 543.6
+     - 337.4 to 416.5
+     - 277.9 to 345.0
+     - ``make top-handoff``, clean run's top
    * - ``ring_clk``
-     - 485.0 to 521.2
-     - 352.6 to 385.6
-     - 276.0 to 306.4
-     - ``make top-handoff``
+     - 512.8 to 544.7
+     - 373.3 to 395.4
+     - 292.2 to 313.7
+     - ``make top-handoff``, clean run's top
 
 Port budgets
 ------------
@@ -302,7 +302,17 @@ Views
 (``TOP_VIEW_DIR``), and ``make handoff`` collects both levels' views, the
 rule scripts and this guide into ``build/handoff``. Each timing view is
 written in a session with its corner alone, from the functional constraints
-with no driving cell on the clock pins.
+with no driving cell on the clock pins. Each corner has two timing views.
+The main view serves late paths and the early view early paths, because a
+clock-to-output arc has one delay, so you read them as a pair::
+
+  read_liberty -max vtx_top_SS.lib
+  read_liberty -min vtx_top_SS_early.lib
+
+The views carry no derating of their own. Derate them as you derate the
+chip (5% at each corner, as the block is signed off). The setup and hold
+constraints at the inputs already hold the loss that this derating causes
+inside the block, because a timer does not derate constraints.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +327,12 @@ with no driving cell on the clock pins.
      - abstract
      - 
    * - ``vtx_top_SS.lib``, ``vtx_top_TT.lib``, ``vtx_top_FF.lib``
-     - timing views
+     - timing views, late paths
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C), FF (0.77 V, 0 C), func
+   * - ``vtx_top_SS_early.lib``, ``vtx_top_TT_early.lib``,
+       ``vtx_top_FF_early.lib``
+     - timing views, early paths
+     - SS, TT, FF, func
    * - ``vtx_top.v``
      - netlist, without taps, fill and decap
      - 
@@ -358,50 +372,42 @@ layers, shapes and edges, the supply pins against the M9 straps, the
 obstruction over the keep-out on every layer below M6, the clearance of
 every reserved track on M6 and M7, and that every wire, via and instance of
 the block lies inside an obstruction or a pin of its layer. The timing check
-times each corner's view in a wrapper and the routed top on its SPEF, with
-the same clocks, derating and port environment and with every port timed
-from or to its clock edge, and prints the difference at each port.
-``make check-views-plant`` plants one fault of each kind in a copy of a view
-(a pin moved to the other edge, a pin on another layer, the supply pins on
-M8, the keep-out open on M3, an obstruction over a reserved track, no
-obstructions, clock-to-output delays 40 ps short) and passes only if the
-check catches each.
+times each corner's pair of views in a wrapper and the routed top on its
+SPEF, with the same clocks, derating and port environment and with every
+port timed from or to its clock edge, and fails where a view reads more than
+5 ps more slack than the routed top. ``make check-views-plant`` plants one
+fault of each kind in a copy of a view (a pin moved to the other edge, a pin
+on another layer, the supply pins on M8, the keep-out open on M3, an
+obstruction over a reserved track, no obstructions, clock-to-output delays
+40 ps short in the main view, and 40 ps long in the early view) and passes
+only if the check catches each.
 
-.. list-table:: View checks
+.. list-table:: View checks of the released top
    :header-rows: 1
 
    * - Check
-     - Result
+     - Result, view minus routed top
      - Source
    * - layout
      - passes
      - ``make check-views``
    * - timing, SS
-     - fails: the view is up to 47.1 ps optimistic in setup
-       (``ring_capture``) and 54.6 ps in hold (``ring_out``)
+     - passes: setup +0.0 to +1.7 ps, hold -1.5 to +0.0 ps
      - ``make check-views``
    * - timing, TT
-     - fails: up to 34.1 ps in setup and 37.8 ps in hold
+     - passes: setup +0.1 to +1.7 ps, hold -1.5 to -0.1 ps
      - ``make check-views``
    * - timing, FF
-     - fails: up to 27.3 ps in setup and 27.9 ps in hold
+     - passes: setup +0.1 to +1.5 ps, hold -1.5 to -0.1 ps
      - ``make check-views``
    * - plants
-     - all seven caught (first pass)
+     - all eight caught
      - ``make check-views-plant``
 
-The timing views are therefore optimistic at every port, and the check fails
-with a limit of 5 ps. On the first pass, the same comparison without
-on-chip variation showed the two causes. At the inputs the view then agrees with the routed top to
-within 6 ps, so the optimism there comes from the 5% derating of the
-block's own clock tree and input paths, which a single setup or hold arc
-does not carry. At the outputs a clock-to-output arc has one delay table,
-which serves setup and hold alike, so output setup is pessimistic by up to
-15.3 ps and output hold optimistic by up to 49.4 ps at SS (34.3 ps at TT,
-25.2 ps at FF) whatever the derating. To
-time paths to and from the block with these views, take the optimism above
-off every setup and hold slack at a port, or time the block with its
-netlist and SPEF instead.
+These figures come from views written on the routed top of the clean run of
+d3ff684 (run record "Top timing views against the routed top"). Views
+written before that change were up to 47.1 ps optimistic in setup and
+54.6 ps in hold at SS.
 
 Estimates and sign-off
 ----------------------

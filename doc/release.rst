@@ -45,7 +45,12 @@ because two of the project's own checks fail:
 * Top timing views: ``make check-views`` finds the top's Liberty views up to
   47.1 ps (setup) and 54.6 ps (hold) more optimistic than the routed top at
   SS, because the arcs carry neither the block's own 5% derate nor separate
-  early arcs. The integration guide gives the amounts to take off.
+  early arcs.
+
+Views written after release 1.0 by the same flow step correct both causes,
+with an early view beside each corner's view, and pass the view check on
+the released top at every corner (run record "Top timing views against the
+routed top"). Release 1.0's own views are the optimistic ones.
 
 These rest on estimates: every path into or out of an SRAM bank (the banks'
 timing model is typical only), power (activity from a run without cell

@@ -22,9 +22,10 @@ TOP_VIEW_ORFS = $(TOP_ORFS) NUM_CORES=$(TOP_VIEW_THREADS) \
   OBJECTS_DIR=$(abspath $(TOP_VIEW_LOGS))
 
 TOP_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/vtx_top_$(corner).lib)
+TOP_VIEW_EARLY_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/vtx_top_$(corner)_early.lib)
 TOP_VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/vtx_top_$(corner).spef)
 TOP_VIEW_SDCS := $(TOP_VIEW_DIR)/vtx_top_func.sdc $(TOP_VIEW_DIR)/vtx_top_shift.sdc
-TOP_VIEWS := $(TOP_VIEW_DIR)/vtx_top.lef $(TOP_VIEW_LIBS) $(TOP_VIEW_DIR)/vtx_top.v $(TOP_VIEW_SPEFS) \
+TOP_VIEWS := $(TOP_VIEW_DIR)/vtx_top.lef $(TOP_VIEW_LIBS) $(TOP_VIEW_EARLY_LIBS) $(TOP_VIEW_DIR)/vtx_top.v $(TOP_VIEW_SPEFS) \
   $(TOP_VIEW_SDCS) $(TOP_VIEW_DIR)/vtx_top.gds
 
 top-handoff: $(TOP_VIEWS)
@@ -32,7 +33,10 @@ top-handoff: $(TOP_VIEWS)
 # timing views
 # As for the partition, the timing views come from the functional
 # constraints with no driving cell on the clock ports, and each corner is
-# written in a session of its own.
+# written in a session of its own. Each corner also has an early view with
+# the clock-to-output arcs at their early arrival, for the chip's hold
+# analysis (read_liberty -min), because the timer keeps only one arc of a
+# kind between two pins.
 $(TOP_VIEW_DIR)/vtx_top_model.sdc: constraints/vtx_top_func.sdc
 	mkdir -p $(@D)
 	{ echo "# vtx_top timing view constraints, written by make from $<"; \
@@ -40,9 +44,13 @@ $(TOP_VIEW_DIR)/vtx_top_model.sdc: constraints/vtx_top_func.sdc
 	grep -q 'all_inputs -no_clocks' $@
 
 $(TOP_VIEW_LIBS): $(TOP_VIEW_DIR)/vtx_top_%.lib: $(TOP_VIEW_FINAL).odb $(TOP_VIEW_DIR)/vtx_top_model.sdc \
-  $(TOP_SCRIPTS)/views_top.tcl $(VTX_PART_VIEW_DIR)/vtx_part_%.lib
+  $(TOP_SCRIPTS)/views_top.tcl $(TOP_SCRIPTS)/view_arrivals.tcl $(VTX_PART_VIEW_DIR)/vtx_part_%.lib
 	$(TOP_VIEW_ORFS) TOP_SDC=$(abspath $(TOP_VIEW_DIR)/vtx_top_model.sdc) VIEW_CORNER=$* \
 	  run RUN_SCRIPT=$(TOP_SCRIPTS)/views_top.tcl RUN_LOG_NAME_STEM=views_$*
+
+# The session of each corner's view writes its early copy too
+$(TOP_VIEW_EARLY_LIBS): $(TOP_VIEW_DIR)/vtx_top_%_early.lib: $(TOP_VIEW_DIR)/vtx_top_%.lib
+	test -f $@
 
 # abstract
 $(TOP_VIEW_DIR)/vtx_top.lef: $(TOP_VIEW_FINAL).odb $(TOP_SCRIPTS)/abstract_top_views.tcl
@@ -90,7 +98,7 @@ check-views: $(TOP_VIEWS)
 # Plant one fault of each kind in a copy of a view and expect the check to
 # fail on it
 VIEW_PLANTS := pin_side pin_layer supply keepout track section
-VIEW_TIMING_PLANTS := arc
+VIEW_TIMING_PLANTS := arc early
 
 check-views-plant: $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEW_CHECKS)

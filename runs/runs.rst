@@ -170,6 +170,16 @@ gives them was not reached.
      - 0 judged
      - as above
      - clean sign-off
+   * - top views with derating and early views
+     - vtx_top
+     - hand-off views of the clean run's routed top
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - views within 1.7 ps of the routed top at every port
+     - views top
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL

@@ -38,7 +38,7 @@ read_db $database.odb
 read_spef $database.spef
 report_parasitic_annotation
 set block [ord::get_db_block]
-puts "check_views: timing $corner, $database.odb against $view_dir/vtx_top_$corner.lib"
+puts "check_views: timing $corner, $database.odb against $view_dir/vtx_top_$corner.lib and vtx_top_${corner}_early.lib"
 
 # time the routed top at its ports
 set port_sdc $view_dir/vtx_top_model.sdc
@@ -82,6 +82,7 @@ close $file
 set driver_lib [lsearch -inline -glob $libraries *INVBUF_RVT_*]
 proc view_slacks {view_lib label} {
   set ::env(CHECK_MODEL_LIB) $view_lib
+  set ::env(CHECK_MODEL_EARLY_LIB) $::early_lib
   set ::env(CHECK_DRIVER_LIB) $::driver_lib
   set ::env(CHECK_WRAPPER) $::wrapper
   set ::env(CHECK_MODEL_SDC) $::port_sdc
@@ -160,6 +161,7 @@ proc compare {model_slacks} {
 }
 
 set view_lib $view_dir/vtx_top_$corner.lib
+set early_lib $view_dir/vtx_top_${corner}_early.lib
 lassign [compare [view_slacks $view_lib view]] failing worst untimed rows
 puts "check_views: port           check  routed ps  view ps  differ  no OCV"
 foreach row $rows {
@@ -178,48 +180,63 @@ if {$untimed ne ""} {
 verdict [expr {$failing eq "" && [dict size $worst] > 0}] \
   "[llength $failing] port checks where the view is more than $optimism_limit ps optimistic or timed alone [lrange $failing 0 4]"
 
-# Plant a fault in a copy of the view: the clock-to-output delays of
-# res_valid 40 ps smaller, so that its setup check turns optimistic. The
-# plant must add exactly that one failing check.
+# Plant a fault in a copy of a view: the clock-to-output delays of
+# res_valid 40 ps smaller in the late view (arc), so that its setup check
+# turns optimistic, or 40 ps larger in the early view (early), so that its
+# hold check does. The plant must add exactly that one failing check.
 if {$plant ne ""} {
-  if {$plant ne "arc"} {
+  if {$plant eq "arc"} {
+    set plant_source $view_lib
+    set plant_shift -40.0
+    set plant_check setup
+  } elseif {$plant eq "early"} {
+    set plant_source $early_lib
+    set plant_shift 40.0
+    set plant_check hold
+  } else {
     error "unknown plant $plant"
   }
-  set file [open $view_lib r]
+  set file [open $plant_source r]
   set text [read $file]
   close $file
   set start [string first {pin("res_valid")} $text]
   set end [string first {pin(} $text [expr {$start + 1}]]
   if {$start < 0 || $end < 0} {
-    error "no pin res_valid in $view_lib"
+    error "no pin res_valid in $plant_source"
   }
   set block_text [string range $text $start [expr {$end - 1}]]
   set shifted 0
   foreach kind {cell_rise cell_fall} {
     set pattern [string map [list KIND $kind] {KIND\(\S+\) \{[^\}]*values\("([^"]+)"\)}]
     if {![regexp -indices $pattern $block_text -> values_range]} {
-      error "no $kind table of res_valid in $view_lib"
+      error "no $kind table of res_valid in $plant_source"
     }
     lassign $values_range first last
     set values [split [string range $block_text $first $last] ,]
     set block_text [string replace $block_text $first $last \
-      [join [lmap value $values {format %.5f [expr {[string trim $value] - 40.0}]}] {,}]]
+      [join [lmap value $values {format %.5f [expr {[string trim $value] + $plant_shift}]}] {,}]]
     incr shifted [llength $values]
   }
   set text [string replace $text $start [expr {$end - 1}] $block_text]
-  set planted_lib $out_dir/plant_arc_$corner.lib
+  set planted_lib $out_dir/plant_${plant}_[file tail $plant_source]
   set file [open $planted_lib w]
   puts -nonewline $file $text
   close $file
-  puts "check_views: plant arc in $planted_lib, $shifted res_valid delays 40 ps smaller"
-  set planted_failing [lindex [compare [view_slacks $planted_lib plant_arc]] 0]
+  puts "check_views: plant $plant in $planted_lib, $shifted res_valid delays [format %+.0f $plant_shift] ps"
+  if {$plant eq "arc"} {
+    set planted_failing [lindex [compare [view_slacks $planted_lib plant_arc]] 0]
+  } else {
+    set late_lib $view_lib
+    set early_lib $planted_lib
+    set planted_failing [lindex [compare [view_slacks $late_lib plant_early]] 0]
+  }
   set failing_keys [lmap entry $failing {lrange $entry 0 1}]
   set added [lmap entry $planted_failing {expr {[lrange $entry 0 1] in $failing_keys ? [continue] : $entry}}]
-  puts "check_views: plant arc adds [llength $added] failing port checks $added"
-  if {[llength $added] == 1 && [string match "res_valid setup *" [lindex $added 0]]} {
-    puts "check_views: plant arc caught"
+  puts "check_views: plant $plant adds [llength $added] failing port checks $added"
+  if {[llength $added] == 1 && [string match "res_valid $plant_check *" [lindex $added 0]]} {
+    puts "check_views: plant $plant caught"
   } else {
-    puts "check_views: plant arc missed"
+    puts "check_views: plant $plant missed"
   }
 }
 

@@ -35,18 +35,8 @@ puts "views: wrote $view_file"
 # arcs are written.
 if {$::env(VIEW_CORNER) ne $timing_corner} {
   unset_timing_derate
-  report_checks -path_delay min_max -group_path_count 1 > /dev/null
-  set shifts [dict create]
-  foreach port [all_outputs] {
-    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
-    foreach edge {rise fall} {
-      set late [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-      set early [sta::vertex_worst_arrival_path_rf $vertex $edge min]
-      if {$late ne "NULL" && $early ne "NULL"} {
-        dict set shifts [get_full_name $port] $edge [sta::time_sta_ui [expr {[$late arrival] - [$early arrival]}]]
-      }
-    }
-  }
+  source flow/scripts/view_arrivals.tcl
+  set shifts [output_arrival_spreads]
 
   # rewrite the delay tables of the clocked output arcs
   set channel [open $view_file]

@@ -17,8 +17,7 @@ both levels) in one `make signoff` from a clean checkout of commit d3ff684
 with an empty `build/` folder, and flat timing, the scan flush, the scan
 scramble, the four-state reset and the floorplan checks pass in that run.
 The design is not signed off: the clock trunk layer rule fails at both
-levels, and the top's timing views are optimistic against its routed
-timing. The RTL is frozen at commit fe091e5.
+levels. The RTL is frozen at commit fe091e5.
 
 ## Targets and results
 
@@ -63,9 +62,10 @@ The manufacturability check (`scripts/rule_check.sh`) fails on the clock
 trunk rule at both levels: the detailed router runs parts of some trunk
 nets on lower layers away from their pins, also when the trunks are routed
 alone first (run record "Clock trunks below their layers"). The hand-off
-check (`make check-views`) passes the top's LEF abstract but fails its
-timing views, which read up to 47 ps of setup and 55 ps of hold more than the
-routed top at SS; `doc/integration.rst` gives the amounts to take off.
+check (`make check-views`) passes the top's LEF abstract and its timing
+views, which read within 1.7 ps of the routed top at every port and corner
+(run record "Top timing views against the routed top", on the clean run's
+routed top).
 
 ## Using the repository
 
@@ -74,7 +74,7 @@ routed top at SS; `doc/integration.rst` gives the amounts to take off.
 | `make ci` | the test command: model and solver unit tests, bench case regeneration, both testbenches with coverage and mutants under `signoff`, the mutant proofs in `formal/`, the partition flow through placement, the top through placement on the placed partition's views, early sign-off of both levels, the floorplan checks and the partition scan flush |
 | `make part-handoff part-gds` | the partition from synthesis to GDS, with its hand-off views in `build/vtx_part/views` (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, GDS) |
 | `make top-gds` | the top from synthesis to GDS on the partition's views, ECO stages included |
-| `make top-handoff`, `make handoff` | the top's hand-off views, and both levels' views with the rule scripts and guides in `build/handoff` |
+| `make top-handoff`, `make handoff` | the top's hand-off views (a late and an early timing view at each corner), and both levels' views with the rule scripts and guides in `build/handoff` |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
