@@ -128,7 +128,7 @@ check-views-plant: $(TOP_VIEWS)
 # Both levels' views, the rule scripts at their paths in the repository, so
 # that rule_check.sh finds its own files, and the integration documents.
 HANDOFF_PART_FILES := $(PART_VIEWS) $(PART_HANDOFF)
-HANDOFF_RULE_FILES := flow/scripts/rules.tcl scripts/rule_check.sh scripts/rule_check.tcl scripts/rule_check_plant.tcl
+HANDOFF_RULE_FILES := flow/scripts/rules.tcl flow/scripts/wire_shapes.tcl scripts/rule_check.sh scripts/rule_check.tcl scripts/rule_check_plant.tcl
 HANDOFF_DOCS := doc/integration.rst doc/rules.rst
 
 handoff: handoff-part handoff-top
