@@ -238,7 +238,7 @@ vtx_top     8 of 8  100% / 100%    30 of 30           17 of 20
 The command itself proved one more top mutant equivalent (``turn_active``
 stuck at 1 in ``record_take``). Every other mutant that no run catches is
 answered in the table, by a run that now catches it or by a proof in
-``formal/``, or it is still open.
+``formal/``.
 
 ====================================== ========= ==============================
 Mutant                                 Level     Answer
@@ -257,10 +257,13 @@ tag counter with bit 2 of              vtx_part  proof ``frame_tag``
 ``next_tag`` inverted
 ``|write_mask`` stuck at 1 for         vtx_part  proofs ``bank_write_enable``
 ``d_write``, lanes 1 and 3                       and ``sram_write``
-sweep tag loaded in every cycle        vtx_part  open
-(``sweep_tag_load`` inverted, or
-stuck at 1 in ``vtx_sweep``)
-off-edge vote of lane 0 turned into    vtx_part  open
+sweep tag loaded in every cycle but    vtx_part  proof ``sweep_tag_inverted``
+turn cycle 39 (``sweep_tag_load``
+inverted)
+sweep tag loaded in every cycle        vtx_part  proof ``sweep_tag_always``
+(``sweep_tag_load`` stuck at 1 in
+``vtx_sweep``)
+off-edge vote of lane 0 turned into    vtx_part  proof ``edge_vote_sweep``
 a sweep (``entry_sweep`` stuck at 1)
 ``ready`` of partition 2 stuck high    vtx_top   proof ``sweep_ready_high``
 after reset
@@ -319,21 +322,64 @@ are asserted equal, and its outputs are taken as equal in both.
     of 8 cycles, the ring runs on the core clock and is cut out, and so are
     the solver datapaths and the hit data behind clock gates.
 
-All six proofs pass on the frozen RTL and take about five minutes together,
-most of it for ``frame_tag`` at depth 6. Three bad mutants, not committed,
-made them fail: ``d_write`` stuck at 0 failed ``bank_write_enable`` on
-unequal writes in step 5, a tag counter that steps by two failed
-``frame_tag`` on the copy select, and a sweep word that never steps failed
-``sweep_ready_high``.
+``sweep_tag_inverted``, ``sweep_tag_always`` and ``edge_vote_sweep``
+    These sweep schedule proofs run the partition against the partition with
+    the mutant, in one check module that the three share. With the tag load inverted or stuck at 1,
+    the mutant's sweep tag follows the frame tag one cycle behind. Its sweeps
+    in turn cycles 2 to 39 therefore carry the new crossing's tag where the
+    design's carry the previous crossing's, and before the first load after a
+    reset they carry 15 where the design's carry 0. With ``entry_sweep``
+    stuck at 1, a vote whose bank 0 neighbour lies off the edge also sweeps
+    the word it addresses in bank 0, with the vote's tag, which is always the
+    design's sweep tag. In both cases the mutant clears bins that the design
+    keeps, and the proof shows that no vote reads them again.
 
-The three open mutants are equivalent only inside the rules that the design
-keeps. The sweep tag load and the off-edge sweep change which stale bins a
-sweep clears, which cannot matter while no bin with a count keeps its tag
-until that tag comes round again (Sweep and reset clear in the
-specification), and the load also relies on the last pair issuing by turn
-cycle 191. A proof would need that sweep schedule as an invariant, which no
-proof covers yet, and no bench run within the partition's input rules was
-found that catches them.
+    The proof watches one word in one bank, both chosen freely, and takes the
+    same of every other word that is read. A bin of the mutant must equal the
+    design's, or read as zero while the design's reads as zero or holds a
+    dead tag. A tag is dead when it is neither the frame tag nor the sweep
+    tag, or when it is the sweep tag in turn cycles 7 to 39, after the last
+    vote of the previous crossing has read the banks. The proof shows these
+    invariants of the design on the way:
+
+    * Pairs are numbered in issue order, and the number issued bounds the
+      cycle of every issue, so the last pair issues by turn cycle 191 (Pair
+      issue in the specification).
+    * A pair in the solver belongs to the current turn, or to the previous
+      one up to turn cycle 5, and carries that turn's tag. Every vote
+      therefore carries the sweep tag, and no vote enters the banks in turn
+      cycles 6 to 39.
+    * Those 34 cycles are all sweeps, so at most four tag loads pass between
+      two sweeps of a word, or five while a sweep is in the bank stages. A
+      bin with a count holds a tag at most six loads old and never one that
+      comes round to the frame tag.
+    * No bin holds a count with the frame tag before the crossing's first
+      vote is written in turn cycle 44.
+
+    The margin of the sweep tag mutants is zero cycles. The last vote of the
+    previous crossing enters the banks in turn cycle 5 and reads its word in
+    cycle 6, the cycle in which the mutant's first sweep with the new tag
+    writes, and it still reads the old word. The proofs assume the
+    partition's input rules as ``frame_tag`` does, with the beats of a frame
+    back to back, so that kept beats arrive in the first ``NCAND_MAX`` cycles
+    of the turn (Frame rules and Pair issue in the specification). They
+    start from zeros, prove at depth 4 and cut out the solver datapath, the
+    peak and the result.
+
+All nine proofs pass on the frozen RTL. One run of ``formal/run.sh`` took
+769 s, of which 287 s for ``edge_vote_sweep``, 223 s for ``frame_tag``,
+139 s for ``sweep_tag_always`` and 86 s for ``sweep_tag_inverted``. The
+solver's time varies, and an earlier run took 990 s. Seven bad mutants, not
+committed, made them fail: ``d_write`` stuck at 0 failed
+``bank_write_enable`` on unequal writes in step 5, a tag counter that steps
+by two failed ``frame_tag`` on the copy select, and a sweep word that never
+steps failed ``sweep_ready_high``. A sweep tag that is never loaded failed
+``sweep_tag_inverted``, and a sweep tag loaded with the next frame tag
+failed ``sweep_tag_always``, both on the mutant's sweep tag in the second
+cycle after the reset. An off-edge vote of lane 0 turned into a clear of its
+word failed ``edge_vote_sweep`` on the clear flag of the first bank stage,
+and sweeps that clear the bins of their own tag instead of the stale ones
+failed it on the relation of the watched word, both in the induction step.
 
 Known weaknesses
 ----------------
@@ -355,9 +401,15 @@ Known weaknesses
 * The bank model fills the banks in the command's gate simulation too, so
   its all-ones start has random bank contents. A four-state simulator keeps
   the banks at X.
-* The proofs start from zeros. ``frame_tag`` holds only under the
-  partition's input rules and the ready proofs only with ``rst_n`` low for
-  at least 8 cycles. Logic that a proof cuts out is taken as equal in both
-  copies because its inputs are asserted equal.
-* Three partition mutants are still open (see Surviving mutants).
-* ``formal/run.sh`` is not part of ``make ci``.
+* The proofs start from zeros. ``frame_tag`` and the three sweep schedule
+  proofs hold only under the partition's input rules, and the ready proofs
+  only with ``rst_n`` low for at least 8 cycles. Logic that a proof cuts
+  out is taken as equal in both copies because its inputs are asserted
+  equal.
+* ``frame_tag`` and the sweep schedule proofs watch one word and take of
+  every other word they read what they prove of the watched one. This rests
+  on the watched address, and in the sweep schedule proofs the bank, being
+  free.
+* ``sweep_tag_inverted`` and ``sweep_tag_always`` have no cycle to spare.
+  They rest on the last vote of a crossing entering the banks by turn cycle
+  5 of the next turn.

@@ -34,6 +34,26 @@ MUTANTS = {
         ("rtl/vtx_sweep.sv", "vtx_sweep",
          [("    if (!rst_n) begin\n      clear_done <= '0;\n", "    if (1'b0) begin\n      clear_done <= '0;\n")]),
     ],
+    # vtx_part_frame.sv:85, sweep_tag_load inverted
+    "sweep_tag_inverted": [
+        ("rtl/vtx_part.sv", "vtx_part", []),
+        ("rtl/vtx_part_frame.sv", "vtx_part_frame",
+         [("  assign sweep_tag_load = turn_active && turn_cycle == 8'(SWEEP_TAG_CYCLE);\n",
+           "  assign sweep_tag_load = !(turn_active && turn_cycle == 8'(SWEEP_TAG_CYCLE));\n")]),
+    ],
+    # vtx_sweep.sv:39, sweep_tag_load stuck at 1 in 'sweep_tag <= frame_tag;'
+    "sweep_tag_always": [
+        ("rtl/vtx_part.sv", "vtx_part", []),
+        ("rtl/vtx_sweep.sv", "vtx_sweep",
+         [("      if (tag_load) begin\n        sweep_tag <= frame_tag;\n",
+           "      if (1'b1) begin\n        sweep_tag <= frame_tag;\n")]),
+    ],
+    # vtx_vote.sv:68, entry_sweep stuck at 1 in lane 0 only
+    "edge_vote_sweep": [
+        ("rtl/vtx_part.sv", "vtx_part", []),
+        ("rtl/vtx_vote.sv", "vtx_vote",
+         [("      .entry_sweep(!vote),\n", "      .entry_sweep(b == 0 ? 1'b1 : !vote),\n")]),
+    ],
     # vtx_part_input.sv:27, scan_en_q stuck at 0
     "input_scan_enable": [
         ("rtl/vtx_part_input.sv", "vtx_part_input",
