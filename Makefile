@@ -11,7 +11,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 rtl_files = $(if $(wildcard $(1)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(1)'))['files']))"))
 
 .PHONY: part-synth part-floorplan part-scan part-pdn part-gpl part-place part-report part-abstract part-early
-.PHONY: part-cts part-grt part-trunk part-route part-eco part-final part-views part-gds part-handoff
+.PHONY: part-cts part-grt part-route part-eco part-final part-views part-gds part-handoff
 .PHONY: top-netlist top-early clean-part
 
 # partition
@@ -75,7 +75,6 @@ $(PART)/placed/vtx_part.lef: $(PART)/placed/vtx_part_SS.lib
 # clock tree, routing and final views
 part-cts: $(PART)/4_cts.odb
 part-grt: $(PART)/5_1_grt.odb
-part-trunk: $(PART)/5_2_trunk.odb
 part-route: $(PART)/5_2_route.odb
 part-eco: $(PART)/5_3_eco.odb
 part-final: $(PART)/6_final.odb
@@ -89,25 +88,8 @@ $(PART)/5_1_grt.odb: $(PART)/4_cts.odb flow/scripts/global_route_part.tcl | $(PA
 	mkdir -p $(PART)/reports
 	$(PART_RUN) flow/scripts/global_route_part.tcl 2>&1 | tee $(PART)/logs/5_1_grt.log
 
-# The clock trunks are routed alone ahead of the other nets. Each later
-# pass routes again those that left their pins' routing cells, until none
-# does or the passes run out.
-TRUNK_SCRIPTS := flow/scripts/trunk_part.tcl flow/scripts/trunk_route.tcl flow/scripts/wire_shapes.tcl
-TRUNK_PASSES := 2 3 4 5 6 7 8 9 10 11 12
-
-$(PART)/5_2_trunk.odb: $(PART)/5_1_grt.odb $(TRUNK_SCRIPTS) | $(PART)/logs
-	TRUNK_PASS=1 TRUNK_INPUT=5_1_grt.odb TRUNK_OUTPUT=5_2_trunk_work.odb \
-	  $(PART_RUN) flow/scripts/trunk_part.tcl 2>&1 | tee $(PART)/logs/5_2_trunk_1.log
-	for pass in $(TRUNK_PASSES); do \
-	  grep -q '^trunk route: after pass [0-9]*, 0 trunk nets' $(PART)/logs/5_2_trunk_$$((pass - 1)).log && break; \
-	  TRUNK_PASS=$$pass TRUNK_INPUT=5_2_trunk_work.odb TRUNK_OUTPUT=5_2_trunk_work.odb \
-	    $(PART_RUN) flow/scripts/trunk_part.tcl 2>&1 | tee $(PART)/logs/5_2_trunk_$$pass.log; \
-	done
-	mv $(PART)/5_2_trunk_work.odb $@
-
-$(PART)/5_2_route.odb: $(PART)/5_2_trunk.odb flow/scripts/detail_route_part.tcl flow/scripts/trunk_route.tcl | $(PART)/logs
-	ROUTE_INPUT=5_2_trunk.odb ROUTE_OUTPUT=5_2_route.odb \
-	  $(PART_RUN) flow/scripts/detail_route_part.tcl 2>&1 | tee $(PART)/logs/5_2_route.log
+$(PART)/5_2_route.odb: $(PART)/5_1_grt.odb flow/scripts/detail_route_part.tcl | $(PART)/logs
+	$(PART_RUN) flow/scripts/detail_route_part.tcl 2>&1 | tee $(PART)/logs/5_2_route.log
 
 # Timing ECO on the routed database by flavour swaps
 $(PART)/5_3_eco.odb: $(PART)/5_2_route.odb flow/scripts/extract_part.tcl flow/scripts/eco_part.tcl | $(PART)/logs

@@ -88,22 +88,7 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_SCRIPTS)/top_global_route.tcl
 	$(call top_stage,top_global_route.tcl,5_1_grt)
 
-# The clock trunks are routed alone ahead of the other nets. Each later
-# pass routes again those that left their pins' routing cells, until none
-# does or the passes run out.
-TOP_TRUNK_SCRIPTS := $(TOP_SCRIPTS)/top_trunk.tcl $(TOP_SCRIPTS)/trunk_route.tcl $(TOP_SCRIPTS)/wire_shapes.tcl
-TOP_TRUNK_PASSES := 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
-TOP_LOGS = $(TOP_WORK)/logs/asap7/vtx_top/base
-
-$(TOP_RESULTS)/5_2_trunk.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_TRUNK_SCRIPTS)
-	$(call top_stage,top_trunk.tcl,5_2_trunk_1) TRUNK_PASS=1 TRUNK_INPUT=5_1_grt TRUNK_OUTPUT=5_2_trunk_work
-	for pass in $(TOP_TRUNK_PASSES); do \
-	  grep -q '^trunk route: after pass [0-9]*, 0 trunk nets' $(TOP_LOGS)/5_2_trunk_$$((pass - 1)).log && break; \
-	  $(call top_stage,top_trunk.tcl,5_2_trunk_$$pass) TRUNK_PASS=$$pass TRUNK_INPUT=5_2_trunk_work TRUNK_OUTPUT=5_2_trunk_work; \
-	done
-	mv $(TOP_RESULTS)/5_2_trunk_work.odb $@
-
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_trunk.odb $(TOP_SCRIPTS)/top_detail_route.tcl $(TOP_SCRIPTS)/trunk_route.tcl
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_SCRIPTS)/top_detail_route.tcl
 	$(call top_stage,top_detail_route.tcl,5_2_route)
 
 # Timing ECO on the extracted routed database

@@ -1,22 +1,11 @@
 # vtx_top detailed route
 
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
-source $::env(PROJECT_ROOT)/flow/scripts/trunk_route.tcl
-load_top 5_2_trunk
-set block [ord::get_db_block]
-
-# Route around the held clock trunks. Their wires are taken off for the
-# route, because the router drops the wires of special nets, and the access
-# points of the trunk passes are cleared, because the router crashed writing
-# its own over them.
-clear_access_points $block
-set held [detach_trunk_wires $block]
-puts "detailed route: [dict size $held] clock trunks held"
+load_top 5_1_grt
 
 # route within the top's layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-attach_trunk_wires $held
 check_antennas
 
 write_db $::env(RESULTS_DIR)/5_2_route.odb

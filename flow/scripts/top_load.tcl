@@ -102,20 +102,6 @@ proc eco_route {before} {
   }
   puts "eco: [dict size $rerouted] nets to reroute"
   global_route -end_incremental
-
-  # Hold the routed clock trunks, so that the router does not move them off
-  # their layers while it repairs around the new cells
-  source $::env(PROJECT_ROOT)/flow/scripts/trunk_route.tcl
-  foreach net [find_trunk_nets $block {clk ring_clk scan_clk}] {
-    if {[$net getWire] ne "NULL"} {
-      hold_as_special $net
-    }
-  }
-  clear_access_points $block
-  set held [detach_trunk_wires $block]
-  puts "eco: [dict size $held] clock trunks held"
-
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
-  attach_trunk_wires $held
 }

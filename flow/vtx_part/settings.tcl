@@ -52,11 +52,6 @@ set keepout_layers {}
 # routing layers
 set signal_layers M2-M5
 set clock_trunk_layers M4-M5
-
-# The trunk passes close the layers below the trunk layers, except within
-# this distance of each trunk pin (um), so that a trunk reaches them only
-# to access its pins
-set trunk_window_margin 0.1
 set reserved_track_layers {}
 
 # Power grid. At a 5.4 um strap pitch the placed partition showed 0.60% of

@@ -55,10 +55,6 @@ export MAX_ROUTING_LAYER = M7
 # Manufacturability rules
 export TOP_RULES_TCL = $(PROJECT_ROOT)/flow/scripts/rules.tcl
 export TOP_CLOCK_TRUNK_LAYERS = M6-M7
-# The trunk passes close the layers below the trunk layers, except within
-# this distance of each trunk pin, so that a trunk reaches them only to
-# access its pins
-export TOP_TRUNK_WINDOW_MARGIN_UM = 0.5
 export TOP_PADDED_PIN_COUNT = 5
 export TOP_RESERVED_LAYERS = M6 M7
 
