@@ -183,5 +183,8 @@ signal pins must have a free site on each side, fill and decap aside.
 The clock layer range gives the trunk nets the right global-routing guides,
 but the detailed router still runs parts of some trunks on lower layers away
 from their pins, also when the trunks are routed alone ahead of every other
-net. The trunk rule is therefore not met at either level (run record "Clock
-trunks below their layers").
+net. Trunk passes with the layers below the trunk layers obstructed away
+from the trunk pins brought every trunk onto its layers, but the route of
+the other nets around the held trunks missed corner spacing to them, so the
+flow does not use them. The trunk rule is therefore not met at either level
+(run record "Clock trunks below their layers").

@@ -58,6 +58,9 @@ delays) and the top's static drop (each partition fed at one point).
 
 Three mutant survivors of the partition (the sweep tag loaded every cycle,
 twice, and an off-edge vote turned into a sweep) are neither killed by a
-test nor proved equivalent. The DRC deck samples windows of the die (36 of
+test nor proved equivalent in release 1.0. The proofs ``sweep_tag_inverted``,
+``sweep_tag_always`` and ``edge_vote_sweep``, added after it, show all three
+equivalent under the partition's input rules (Verification, Surviving
+mutants). The DRC deck samples windows of the die (36 of
 156 in the partition, 302 of 1,508 at the top), and ASAP7 has no LVS deck,
 so LVS traces metal to the cells' pins.

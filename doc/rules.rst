@@ -8,7 +8,9 @@ block. The implementation plan gives the reasons (Manufacturability rules).
 Two scripts carry the rules. ``flow/scripts/rules.tcl`` applies them to a
 database in an OpenROAD session, and ``scripts/rule_check.sh`` checks a
 routed or placed database against them. Both come with the hand-off folder
-at the same paths as in the repository.
+at the same paths as in the repository, together with
+``flow/scripts/wire_shapes.tcl``, which the check sources to decode routed
+wires.
 
 Applying the rules
 ------------------
@@ -39,8 +41,11 @@ For example, to apply the top's rules to a database of your own::
 
 The script does three things and prints one ``rules:`` line for each:
 
-* It calls ``set_routing_layers -clock`` with the trunk range. The router
-  and the clock tree builder then keep non-leaf clock nets on those layers.
+* It calls ``set_routing_layers -clock`` with the trunk range. The global
+  router and the clock tree builder then keep non-leaf clock nets on those
+  layers. The detailed router does not hold to that range on every net, so
+  the block itself does not meet the trunk rule yet (run record "Clock
+  trunks below their layers").
 * It counts the pins of every core master in every library that the session
   has read, leaving out pins of signal type POWER and GROUND, and calls
   ``set_placement_padding -left 1 -right 1`` on every master with at least

@@ -119,6 +119,113 @@ trunks alone first, held as special wires   650            trunk pass only,
 trunks alone on M4 and M5                   not routed     DRT-0255
 =========================================== ============== =================
 
-The rule stays open at both levels. Its cause is the detailed router, which
-takes lower layers off the guides for trunk nets even with no other net on
-the die, and which has no layer range for single nets.
+These three attempts left the rule open. Their common cause is the detailed
+router, which takes lower layers off the guides for trunk nets even with no
+other net on the die, and which has no layer range for single nets.
+
+Lower layers closed around the trunk pins
+-----------------------------------------
+
+A fourth attempt took the choice from the router (commit e26c59a, taken out
+again in 457a0b1). A trunk stage routed the trunk nets alone as before, but
+first obstructed every layer between the lowest signal layer and the trunk
+layers (M2 and M3 in the partition, M2 to M5 at the top) over the whole die,
+except in a window around each trunk pin. The window was the pin's box grown
+by 0.1 um in the partition and 0.5 um at the top, where the via stack to M6
+needs room between the M5 straps, and it stopped short of the midline to any
+other pin of the same net. The trunks were then held as special wires, the
+obstructions removed, and the detailed route ran around them. Two faults of
+the second attempt were found on the way:
+
+* The router drops the wires of special nets when it writes its result, so
+  a trunk held as special wires came out of the detailed route with no
+  routed wire (the rule check read "0 of 134 trunk nets routed"). The held
+  trunks' wires were taken off their nets before the route and put back
+  afterwards.
+* The crash in ``updateDbAccessPoints`` came from the access points that
+  the trunk pass left in the database. With them cleared before the next
+  routing session, that session ran to the end.
+
+With all trunk windows open at once the router still jogged from M4 to M3
+and back inside the windows of other trunks (300 shapes in the partition
+with windows of the rule's own cells). Each later pass therefore routed
+again only the trunks that still left their pins' routing cells, opening
+only their own windows, picked so that none had a pin on another's guides,
+until none left its cells.
+
+=========== ================================ ================================
+Pass        Partition: nets routed, then     Top: nets routed, then nets
+            nets and shapes still outside    and shapes still outside
+=========== ================================ ================================
+1           134, then 7 nets, 28 shapes      111, then 22 nets, 112 shapes
+2           3, then 4 nets, 19 shapes        8, then 15 nets, 55 shapes
+3           1, then 3 nets, 9 shapes         5, then 10 nets, 33 shapes
+4           1, then 2 nets, 6 shapes         2, then 8 nets, 24 shapes
+5           1, then 1 net, 3 shapes          4, then 7 nets, 19 shapes
+6           1, then none                     3, then 7 nets, 19 shapes
+7                                            3, then 4 nets, 16 shapes
+8                                            2, then 2 nets, 13 shapes
+9                                            1, then 1 net, 8 shapes
+10                                           1, then none
+=========== ================================ ================================
+
+The top's passes 1 to 6 ran with windows that did not yet stop at the
+midline to the net's other pins, and passes 5 and 6 routed the same three
+trunks without progress, each hopping on M3 between two of its own pins
+about 1 um apart. The first pass took 13.5 minutes of detailed routing in
+the partition and about 5 at the top, each later pass one to two minutes.
+The detailed route around the held trunks then ended with no violation in
+12 minutes in the partition (29 before) and in 5 at the top, and both routed
+databases passed the whole rule check::
+
+  rule_check: ok    0 trunk shapes below M4 away from the pins, 9709 on M4-M5, 8852 pin access near a pin's global-routing cell
+  rule_check: PASS build/vtx_part/6_final.odb
+  rule_check: ok    0 trunk shapes below M6 away from the pins, 3031 on M6-M7, 7080 pin access near a pin's global-routing cell
+  rule_check: PASS build/vtx_top/results/asap7/vtx_top/base/5_2_route.odb
+
+The databases were not clean in other ways, so the stage was taken out of
+the flow again:
+
+* The router reported no violation, but it did not keep corner spacing to
+  the held trunks. The partition's whole sign-off run (stage by stage, on
+  the database above) failed its routing and DRC checks on exactly that::
+
+    fail rules/Corner_Spacing/M2: 4 ... _08787_ and clknet_3_3_0_clk_regs at 65.657 43.371 um ...
+    fail rules/Corner_Spacing/M3: 19 ... _00373_ and clknet_6_25_0_clk_regs at 57.267 39.067 um ...
+    fail rule/M3.S.6: 8 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    SIGNOFF FAIL vtx_part (not signed off): 27 passed; failed: routing, drc
+
+  Setup (+40.4 ps) and hold (+4.1 ps) held in the flow's own report.
+* A later routing session on such a database stopped with DRT-1231 on the
+  pin of a net that it had not touched, with or without the access points
+  cleared: the top's ECO route (``u_collector.merge_data[0][18]$_DFF_P_/SI``,
+  with the trunks held there too) and a repair route of the partition
+  (``u_solver.pmin_delay.stage[1][4]$_DFF_P_/SE``).
+
+A last trial released the trunks as ordinary routed nets after the passes,
+so that the router would check every rule against them, and routed the
+partition around them. It ran much slower than the route it replaces (79
+violations left after six iterations and 44 minutes, against a clean route
+in 29 minutes) and was stopped in its seventh, so whether it keeps the
+trunks on their layers is not known.
+
+=========================================== ============== =================
+Attempt                                     Trunk shapes   Result
+                                            below the
+                                            trunk layers
+=========================================== ============== =================
+guides at the pins only (in the flow)       407 (part),    routed clean
+                                            372 (top)
+trunks alone first, held as special wires   650 (part)     full route crashed
+trunks alone on M4 and M5                   not routed     DRT-0255
+lower layers closed, passes, held trunks    0 (part),      corner spacing
+                                            0 (top)        missed; later
+                                                           routes DRT-1231
+=========================================== ============== =================
+
+These runs started from the global route of the stage-by-stage build, whose
+figures equal those of the clean run of d3ff684. The rule stays open at
+both levels with the flow's figures, 407 and 372. The passes bring every
+trunk onto its layers, so what is left is to route the other nets around
+trunks that the router treats as ordinary nets, or to give the held trunks
+the spacing that the router leaves out.

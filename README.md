@@ -51,7 +51,7 @@ derating, so they are estimates.
 | DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
 | manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 407 shapes below M4 in the partition and 372 below M6 at the top | `scripts/rule_check.sh` |
 | coverage | 90% of lines and branches | partition 100% and 99.2%, top 100% and 100% | `signoff` coverage |
-| mutants | 85% of all, 70% of control | partition 29 of 30 and 15 of 20, top 30 of 30 and 17 of 20 | `signoff` mutants |
+| mutants | 85% of all, 70% of control | partition 29 of 30 and 15 of 20, top 30 of 30 and 17 of 20; every survivor is caught by a later run or proved equivalent in `formal/` | `signoff` mutants, `formal/run.sh` |
 | scan chains | every chain shifts | partition 4 of 4, top 5 of 5 | `scripts/scan_flush.sh` on the final netlists |
 | scan scramble | first results after scan and both resets match the model | 16 of 16 results, 5 chains | `scripts/scan_scramble.sh` on the final netlists |
 | reset | no control output unknown after reset | passes at both levels | `scripts/reset_four_state.sh` on the final netlists |
@@ -61,7 +61,10 @@ Every open item is listed in `signoff/pending` with its figure and reason.
 The manufacturability check (`scripts/rule_check.sh`) fails on the clock
 trunk rule at both levels: the detailed router runs parts of some trunk
 nets on lower layers away from their pins, also when the trunks are routed
-alone first (run record "Clock trunks below their layers"). The hand-off
+alone first. Trunk passes with the lower layers closed away from the pins
+brought every trunk onto its layers at both levels, but the route around
+the held trunks missed corner spacing to them, so they are not in the flow
+(run record "Clock trunks below their layers"). The hand-off
 check (`make check-views`) passes the top's LEF abstract and its timing
 views, which read within 1.7 ps of the routed top at every port and corner
 (run record "Top timing views against the routed top", on the clean run's
