@@ -11,11 +11,10 @@ M9 for the chip's bumps. This guide gives what you need to place, route,
 power and time the block in the chip. Ports and their behaviour are in the
 interface document (Top-level ports).
 
-The block was rebuilt on the partition outline for 52% utilization. Tables
-without a qualifier hold the rebuilt block's figures. Tables whose title ends
-in "(first pass)" still hold figures of the first pass to GDS on the wider
-outline and have not been measured again. Each table's Source column names
-the run in the project's run table or the command that gave it. Outline,
+The block was rebuilt on the partition outline for 52% utilization, and
+every table holds figures of the rebuilt block. Each table's Source column,
+or the text below it, names the run in the project's run table or the
+command that gave it. Outline,
 pin and grid figures are printed by ``make check-views`` from the routed
 database.
 
@@ -192,32 +191,34 @@ mode) and has no hold check. Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Both modes carry 25 ps
 of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
-.. list-table:: Slack at the ports, in ps (first pass)
+.. list-table:: Slack at the ports against their budgets, func, in ps
    :header-rows: 1
 
    * - Check
      - SS
      - TT
      - FF
-     - Source
-   * - input setup, func
-     - (not the worst path)
-     - 219.5 (``cand_data[24]``)
-     - 291.9 (``cand_data[24]``)
-     - top, final pass
-   * - output setup, func
-     - 302.0 (``res_data[1]``)
-     - 359.2 (``scan_out[0]``)
-     - 388.5 (``scan_out[0]``)
-     - top, final pass
-   * - output hold, func
-     - 106.4 (``res_valid``)
-     - 78.3 (``res_data[53]``)
-     - 59.5 (``res_data[53]``)
-     - top, final pass
+   * - input setup
+     - 116.3 (``cand_data[43]``)
+     - 242.2 (``cand_data[43]``)
+     - 308.5 (``cand_data[43]``)
+   * - input hold
+     - 86.7 (``cand_data[51]``)
+     - 43.0 (``cand_data[47]``)
+     - 12.8 (``cand_data[51]``)
+   * - output setup
+     - 306.5 (``res_data[0]``)
+     - 365.2 (``res_data[0]``)
+     - 398.9 (``res_data[0]``)
+   * - output hold
+     - 122.6 (``res_data[63]``)
+     - 87.0 (``res_data[63]``)
+     - 67.2 (``res_data[63]``)
 
-The block's worst setup path at SS is inside the spine (+57.5 ps), so the
-run reports no input setup figure at SS.
+``make port-slack`` gives these figures, one corner a session on the
+extracted SPEF, here for the routed top of the clean run of d3ff684. The
+candidate and result ports are timed against the budgets above, with the
+block's 5% derating.
 
 Power
 -----

@@ -8,7 +8,7 @@ TOP_VIEW_SUPPLY_LAYER := M9
 TOP_VIEW_LOGS = $(TOP_VIEW_DIR)/logs
 TOP_VIEW_CHECKS = $(TOP_VIEW_DIR)/checks
 
-.PHONY: top-handoff check-views check-views-plant handoff handoff-part handoff-top
+.PHONY: top-handoff check-views check-views-plant handoff handoff-part handoff-top port-slack
 
 # Each session reads the final database through the flow, with its logs kept
 # beside the views. TOP_VIEW_FINAL names the database, its netlist, SPEF and
@@ -146,3 +146,11 @@ handoff-top: $(TOP_VIEWS) $(HANDOFF_RULE_FILES) $(HANDOFF_DOCS)
 	done
 	cp $(HANDOFF_DOCS) $(HANDOFF_DIR)/doc/
 	@echo "handoff: top views, rule scripts and documents in $(HANDOFF_DIR)"
+
+# Slack at the top's ports against their budgets, one corner a session
+port-slack: $(TOP_VIEW_FINAL).odb
+	for corner in $(VIEW_CORNERS); do \
+	  $(TOP_VIEW_ORFS) PORT_CORNER=$$corner run RUN_SCRIPT=$(CURDIR)/scripts/port_slack.tcl \
+	    RUN_LOG_NAME_STEM=port_slack_$$corner || exit 1; \
+	done
+	grep -h '^port_slack: ' $(TOP_VIEW_LOGS)/port_slack_*.log

@@ -78,6 +78,7 @@ routed top).
 | `make part-handoff part-gds` | the partition from synthesis to GDS, with its hand-off views in `build/vtx_part/views` (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, GDS) |
 | `make top-gds` | the top from synthesis to GDS on the partition's views, ECO stages included |
 | `make top-handoff`, `make handoff` | the top's hand-off views (a late and an early timing view at each corner), and both levels' views with the rule scripts and guides in `build/handoff` |
+| `make check-views`, `make check-views-plant`, `make port-slack` | the hand-off views read back against the routed top, the same check on planted faults, and the top's port slack against its budgets at each corner |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
