@@ -202,12 +202,22 @@ the flow again:
   with the trunks held there too) and a repair route of the partition
   (``u_solver.pmin_delay.stage[1][4]$_DFF_P_/SE``).
 
-A last trial released the trunks as ordinary routed nets after the passes,
-so that the router would check every rule against them, and routed the
-partition around them. It ran much slower than the route it replaces (79
-violations left after six iterations and 44 minutes, against a clean route
-in 29 minutes) and was stopped in its seventh, so whether it keeps the
-trunks on their layers is not known.
+Two trials then released the trunks as ordinary routed nets after the
+passes, so that the router checks every rule against them, and routed the
+partition around them. The first released them without their global-route
+guides, which the hold had cleared. It was left with 79 violations after six
+iterations and 44 minutes and was stopped in its seventh. The second gave
+them their guides back first. It routed like the flow's own route
+(violations 9882, 1085, 697, 19, 4, 4, 0, in 33 minutes against 29), the
+sign-off routing check passed on the result, and the rule check found 25
+trunk shapes below M4 on 7 nets, which the router had moved while it
+repaired around them::
+
+  rule_check: FAIL  25 trunk shapes below M4 away from the pins, 9671 on M4-M5, 8854 pin access near a pin's global-routing cell
+  rule_check: note  lower layers reach 6.251 um beyond a pin on clknet_0_u_store.entry\[7\].u_gate.gated_clk
+  PASS  routing      6 of 6 items passed, 188 s
+
+That route was not carried on to the final database or tried at the top.
 
 =========================================== ============== =================
 Attempt                                     Trunk shapes   Result
@@ -221,11 +231,14 @@ trunks alone on M4 and M5                   not routed     DRT-0255
 lower layers closed, passes, held trunks    0 (part),      corner spacing
                                             0 (top)        missed; later
                                                            routes DRT-1231
+passes, then trunks released with guides    25 (part)      routed clean,
+                                                           partition only
 =========================================== ============== =================
 
 These runs started from the global route of the stage-by-stage build, whose
 figures equal those of the clean run of d3ff684. The rule stays open at
 both levels with the flow's figures, 407 and 372. The passes bring every
-trunk onto its layers, so what is left is to route the other nets around
-trunks that the router treats as ordinary nets, or to give the held trunks
-the spacing that the router leaves out.
+trunk onto its layers, and routed as ordinary nets with their guides the
+trunks keep all but 25 shapes there in the partition. What is left is to
+carry that route through the flow at both levels, and to route again the
+few trunks that the repair moves.
