@@ -217,7 +217,15 @@ repaired around them::
   rule_check: note  lower layers reach 6.251 um beyond a pin on clknet_0_u_store.entry\[7\].u_gate.gated_clk
   PASS  routing      6 of 6 items passed, 188 s
 
-That route was not carried on to the final database or tried at the top.
+The same at the top, on the top's passes above, routed clean in 10 minutes
+(violations 3363, 451, 172, 3, 0), passed the sign-off routing check, and
+left 10 trunk shapes below M6 on 3 nets::
+
+  rule_check: FAIL  10 trunk shapes below M6 away from the pins, 3001 on M6-M7, 7060 pin access near a pin's global-routing cell
+  rule_check: note  lower layers reach 5.253 um beyond a pin on scan_clk
+  PASS  routing      6 of 6 items passed, 151 s
+
+Neither route was carried on through the ECO, fill and final stages.
 
 =========================================== ============== =================
 Attempt                                     Trunk shapes   Result
@@ -231,14 +239,14 @@ trunks alone on M4 and M5                   not routed     DRT-0255
 lower layers closed, passes, held trunks    0 (part),      corner spacing
                                             0 (top)        missed; later
                                                            routes DRT-1231
-passes, then trunks released with guides    25 (part)      routed clean,
-                                                           partition only
+passes, then trunks released with guides    25 (part),     routed clean,
+                                            10 (top)       not carried on
 =========================================== ============== =================
 
 These runs started from the global route of the stage-by-stage build, whose
 figures equal those of the clean run of d3ff684. The rule stays open at
 both levels with the flow's figures, 407 and 372. The passes bring every
 trunk onto its layers, and routed as ordinary nets with their guides the
-trunks keep all but 25 shapes there in the partition. What is left is to
-carry that route through the flow at both levels, and to route again the
-few trunks that the repair moves.
+trunks keep all but 25 shapes there in the partition and 10 at the top.
+What is left is to carry that route through the flow at both levels, and to
+route again the few trunks that the repair moves.
