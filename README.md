@@ -63,8 +63,10 @@ trunk rule at both levels: the detailed router runs parts of some trunk
 nets on lower layers away from their pins, also when the trunks are routed
 alone first. Trunk passes with the lower layers closed away from the pins
 brought every trunk onto its layers at both levels, but the route around
-the held trunks missed corner spacing to them, so they are not in the flow
-(run record "Clock trunks below their layers"). The hand-off
+the held trunks missed corner spacing to them. Released as ordinary nets
+with their guides, the trunks routed clean with 25 shapes (partition) and
+10 (top) left below their layers. Neither route is in the flow yet (run
+record "Clock trunks below their layers"). The hand-off
 check (`make check-views`) passes the top's LEF abstract and its timing
 views, which read within 1.7 ps of the routed top at every port and corner
 (run record "Top timing views against the routed top", on the clean run's
