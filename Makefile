@@ -124,8 +124,10 @@ $(PART)/5_2_route.odb: $(PART)/5_2_trunk.odb flow/scripts/detail_route_part.tcl 
 # it leaves fewer trunk shapes and no routing violation, and stops at the
 # first pass that does not. It runs before the ECO, which only swaps
 # flavours and so keeps every wire, because the repair routes keep the
-# router's access points and the swapped cells have none.
-REPAIR_PASSES := 1 2 3 4
+# router's access points and the swapped cells have none. One pass, with the
+# route around it capped at 10 iterations, bounds the release run (see
+# "Routing and views" in the implementation notes).
+REPAIR_PASSES := 1
 REPAIR_LOG = $(PART)/logs/5_2_repair_$${pass}
 
 $(PART)/5_2_repair.odb: $(PART)/5_2_route.odb flow/scripts/trunk_repair_part.tcl flow/scripts/repair_verdict.sh \

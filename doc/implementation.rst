@@ -164,7 +164,19 @@ trunks, and computed with the obstructions in they crashed the router. A
 pass is kept only if it leaves fewer trunk shapes and no routing violation.
 At the top the repair follows the last ECO. In the partition it precedes the
 ECO, which only swaps flavours and keeps every wire, because the swapped
-cells have no stored access points. Every routing stage prints the trunk
+cells have no stored access points.
+
+The repair is capped by counts, never by wall time, so that a run repeats
+exactly at a fixed thread count: one pass at each level (``REPAIR_PASSES``,
+``TOP_REPAIR_PASSES``), the alone route at 10 router iterations and the
+route around it at 10. A partition pass takes about 30 minutes at 8
+threads (9 minutes alone, 12 to find the violations, 12 around them), and
+it handles one trunk, because only trunks with no pin on another's guides
+are routed together. With the trunk stage (about 30 minutes) and the slower
+released route (about 45), one pass at each level keeps a whole
+``make signoff`` near 4.5 hours on this machine. The first pass of the
+partition, run by make on a stage-by-stage build, converged in 2 iterations
+of the route around it. Every routing stage prints the trunk
 count of the rule check in its log (``trunk count:``), and only the final
 database is judged. Both
 levels are filled with fill and decap cells of all three flavours after

@@ -132,8 +132,9 @@ $(TOP_RESULTS)/5_4_hold.odb: $(TOP_RESULTS)/5_3_eco.spef $(TOP_SCRIPTS)/top_eco_
 # still leave their pins' cells alone, finds the violations they left, and
 # routes the nets named there again, each in a session of its own. The flow
 # keeps a pass only if it leaves fewer trunk shapes and no
-# routing violation, and stops at the first pass that does not.
-TOP_REPAIR_PASSES := 1 2 3 4
+# routing violation, and stops at the first pass that does not. One pass
+# bounds the release run, as in the partition.
+TOP_REPAIR_PASSES := 1
 TOP_REPAIR_LOG = $(TOP_LOGS)/5_5_repair_$${pass}
 
 $(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_4_hold.odb $(TOP_SCRIPTS)/top_trunk_repair.tcl \

@@ -782,8 +782,10 @@ proc repair_around {block pass trunk_nets lower_layers report_stem} {
   }
   puts "trunk repair: $unrouted nets named in the violations routed again"
 
-  # keep the access points of the routed database, as in the alone route
-  if {[catch {detailed_route -no_pin_access -output_drc ${report_stem}.rpt -droute_end_iter 20 -verbose 1} message]} {
+  # keep the access points of the routed database, as in the alone route;
+  # 10 iterations bound the pass (the kept first pass of the partition
+  # converged in 2)
+  if {[catch {detailed_route -no_pin_access -output_drc ${report_stem}.rpt -droute_end_iter 10 -verbose 1} message]} {
     puts "trunk repair: pass $pass failed in the route around: $message"
     return
   }
