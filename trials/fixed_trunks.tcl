@@ -1,24 +1,36 @@
-# Fixed-wiring trial of the partition's clock trunks (run record "Clock
-# trunk stage and repair"). Not part of the flow.
+# Fixed-wiring trial of the clock trunks (run record "Clock trunk stage and
+# repair"). Not part of the flow.
 #
-# Reads the trunk stage's database, releases the trunks as the flow's
+# Reads a level's trunk-stage database, releases the trunks as the flow's
 # detailed route does (special wires off, global-route guides back, access
-# points cleared, spacing rule kept), but encodes each trunk's wire as FIXED
+# points cleared, spacing rules kept), but encodes each trunk's wire as FIXED
 # with the same geometry before the detailed route. The detailed router
 # reads a net whose first path is FIXED as a fixed net: it checks the other
 # nets against its shapes and never routes it again. The script stops if the
-# re-encoded wires or the routed trunks differ in any segment, via or patch
-# from the trunk stage's.
+# re-encoded wires differ in any segment, via or patch from the trunk
+# stage's, and reports each trunk that the route changed.
 #
 #   LEVEL=vtx_part openroad -no_init -exit trials/fixed_trunks.tcl
+#   (in the top's stage environment) LEVEL=vtx_top openroad ... trials/fixed_trunks.tcl
 #
-# Writes build/vtx_part/5_2_route.odb and a violation report per router
-# iteration in build/vtx_part/reports/fixed_drc.rpt-<iteration>.
+# Writes the level's 5_2_route.odb and a violation report per router
+# iteration (fixed_drc.rpt-<iteration> in the level's reports).
 
-set stage_input 5_2_trunk.odb
-source flow/scripts/load.tcl
-source flow/scripts/trunk_route.tcl
 set threads [expr {[info exists ::env(TRIAL_THREADS)] ? $::env(TRIAL_THREADS) : 6}]
+if {$::env(LEVEL) eq "vtx_top"} {
+  source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
+  source $::env(PROJECT_ROOT)/flow/scripts/trunk_route.tcl
+  load_top 5_2_trunk
+  set results_dir $::env(RESULTS_DIR)
+  set reports_dir $::env(REPORTS_DIR)
+  set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+} else {
+  set stage_input 5_2_trunk.odb
+  source flow/scripts/load.tcl
+  source flow/scripts/trunk_route.tcl
+  set results_dir $build_dir
+  set reports_dir $build_dir/reports
+}
 set_thread_count $threads
 set block [ord::get_db_block]
 
@@ -133,11 +145,11 @@ foreach net [$block getNets] {
   }
 }
 if {$trunks eq ""} {
-  error "fixed trunks: no trunk net in $stage_input"
+  error "fixed trunks: no trunk net in the trunk stage's database"
 }
 
 clear_access_points $block
-release_trunks $block $build_dir/5_2_trunk.guides
+release_trunks $block $results_dir/5_2_trunk.guides
 
 set before [dict create]
 set segments 0
@@ -168,14 +180,17 @@ foreach net $trunks {
   dict set before [$net getName] $shapes
 }
 puts "fixed trunks: [llength $trunks] trunk nets encoded as FIXED, same geometry ($segments points, $vias vias, $patches patches)"
-if {[llength [lsort -unique [lmap net $trunks {$net getNonDefaultRule}]]] != 1 || [[lindex $trunks 0] getNonDefaultRule] eq "NULL"} {
-  error "fixed trunks: the trunks do not all carry one spacing rule"
+set rules [lsort -unique [lmap net $trunks {
+  expr {[$net getNonDefaultRule] eq "NULL" ? "none" : [[$net getNonDefaultRule] getName]}
+}]]
+if {"none" in $rules} {
+  error "fixed trunks: a trunk has no spacing rule"
 }
-puts "fixed trunks: spacing rule [[[lindex $trunks 0] getNonDefaultRule] getName] kept on every trunk"
+puts "fixed trunks: spacing rules kept on every trunk: $rules"
 
 set_routing_layers -signal $signal_layers
 set start [clock seconds]
-detailed_route -output_drc $build_dir/reports/fixed_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports_dir/fixed_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -verbose 1
 puts "fixed trunks: detailed route took [expr {[clock seconds] - $start}] s at $threads threads"
 check_antennas
 
@@ -195,5 +210,5 @@ set types [lsort -unique [lmap net $trunks {
 }]]
 puts "fixed trunks: after the route, $moved of [llength $trunks] trunk nets differ from the trunk stage; wire types $types"
 
-write_db $build_dir/5_2_route.odb
-puts "fixed trunks: wrote $build_dir/5_2_route.odb"
+write_db $results_dir/5_2_route.odb
+puts "fixed trunks: wrote $results_dir/5_2_route.odb"
