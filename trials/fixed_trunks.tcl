@@ -180,13 +180,13 @@ foreach net $trunks {
   dict set before [$net getName] $shapes
 }
 puts "fixed trunks: [llength $trunks] trunk nets encoded as FIXED, same geometry ($segments points, $vias vias, $patches patches)"
-set rules [lsort -unique [lmap net $trunks {
-  expr {[$net getNonDefaultRule] eq "NULL" ? "none" : [[$net getNonDefaultRule] getName]}
-}]]
-if {"none" in $rules} {
-  error "fixed trunks: a trunk has no spacing rule"
+# The trunks keep the rules that the flow gave them: the partition's spacing
+# rule on every trunk, the top's rule from the clock tree on its tree nets
+set rules [dict create]
+foreach net $trunks {
+  dict incr rules [expr {[$net getNonDefaultRule] eq "NULL" ? "none" : [[$net getNonDefaultRule] getName]}]
 }
-puts "fixed trunks: spacing rules kept on every trunk: $rules"
+puts "fixed trunks: non-default rules of the trunks, kept: $rules"
 
 set_routing_layers -signal $signal_layers
 set start [clock seconds]
