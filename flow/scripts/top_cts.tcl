@@ -228,6 +228,7 @@ puts "clock tree: removed $removed_buffers unloaded tree buffers"
 set leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
 set split_nets 0
 set split_buffers 0
+set moved_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_leaf_* [$inst getName]]} {
     continue
@@ -292,8 +293,17 @@ foreach inst [$block getInsts] {
     }
     incr split_buffers
   }
+
+  # The tree builder placed the leaf buffer for all its sinks, so it can lie
+  # far from the group that it keeps (37 um in one run, with 54 ps of clock
+  # slew on the M4 model). It moves to that group's centre, as the new
+  # buffers do.
+  set group [lindex $groups $kept]
+  set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+  $inst setLocation [expr {int([lindex $centres $kept])}] $y
+  incr moved_buffers
 }
-puts "clock tree: $split_nets leaf nets split with $split_buffers leaf buffers"
+puts "clock tree: $split_nets leaf nets split with $split_buffers leaf buffers, $moved_buffers kept leaf buffers moved to their group"
 global_connect
 detailed_placement
 
