@@ -121,7 +121,7 @@ proc eco_route {before} {
       error $message
     }
     foreach {match pin} $pins {
-      set pin [string map {\\ ""} $pin]
+      # the database keeps the escapes of the pin's name
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} {
