@@ -104,34 +104,15 @@ proc eco_route {before} {
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-  # The incremental route can stop on DRT-1231, a pin without an access
-  # point, on a net whose wire the ECO kept (u_dealer.column[3].data_q[21]'s
-  # D pin in one run). The wires of the nets on such pins are destroyed and
-  # the route runs again, at most four times.
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -variable route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-        -droute_end_iter 64 -verbose 1]
-    } message]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {$attempt == 4 || $pins eq ""} {
-      error $message
-    }
-    foreach {match pin} $pins {
-      # the database keeps the escapes of the pin's name
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "eco: no instance for pin $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: route attempt $attempt stopped on DRT-1231 at $pin, net [$net getName] routed again"
-    }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Stop on any violation that the route leaves, since the stage's database
+  # would otherwise carry it on
+  set channel [open $::env(REPORTS_DIR)/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  if {$violations} {
+    error "eco: the route left $violations violations, see $::env(REPORTS_DIR)/eco_drc.rpt"
   }
+  puts "eco: the route left no violation"
 }
