@@ -114,7 +114,8 @@ free in that repair, because with it held the timer drops the checks on the
 scan flops' data pins, and it gets the input delay of the tester's other
 data ports (5,000 ps and 0 ps on ``scan_clk``), so that its own paths to the
 scan flops' enable pins are repaired too. Only new and resized cells move,
-and only their nets are routed again.
+and only their nets are routed again. The stage stops if that route leaves
+any violation in its report.
 
 Power
 -----
@@ -226,7 +227,9 @@ The clock layer range gives the trunk nets the right global-routing guides,
 but the detailed router still runs parts of some trunks on lower layers away
 from their pins, because it rips trunks up with the other nets of its
 repair workers and routes them again with jogs through M3 where signal wires
-took their tracks. The trunk stage and the spacing rule bring the partition
-from 407 such shapes to 16 after the detailed route, and the first repair
-pass to 12. The later passes have not been run, so the trunk rule is not
-met (run record "Clock trunk stage and repair").
+took their tracks. In the release run of the current flow, which did not
+finish (run record "Release 1.1 run"), the trunk stage and the spacing rule
+brought the partition from 407 such shapes to 16 after the detailed route,
+and its one repair pass to 12; the top's detailed route left 4 (372 in
+release 1.0). The trunk rule is therefore not met (run record "Clock trunk
+stage and repair").

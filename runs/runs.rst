@@ -200,6 +200,38 @@ gives them was not reached.
      - not run
      - 16 trunk shapes below M4 after the route
      - trunk stage
+   * - fixed-wiring trial, trunks FIXED (trial script, not in the flow)
+     - vtx_part
+     - GDS (repair found nothing to route), whole sign-off, PASS
+     - +42.5
+     - 0
+     - +4.2
+     - 0
+     - 0 judged
+     - 52.2%, 0 trunk shapes below M4, rule check PASS
+     - trunk stage
+   * - fixed-wiring trial on the release run's top trunk stage
+     - vtx_top
+     - route; ECO stopped on DRT-1231; final and GDS from the route
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 judged (302 of 1,508 windows)
+     - 0 trunk shapes below M6; routing check fails on one M6 short
+       between two trunk nets
+     - trunk stage
+   * - release 1.1 run (``make signoff``, 1b670a7 to eaf448e), not finished
+     - both
+     - partition GDS, whole sign-off and ``--release`` PASS; top stopped in
+       its first ECO (DRT-1231)
+     - +42.4 (part), not run (top)
+     - 0 (part)
+     - +4.2 (part), not run (top)
+     - 0
+     - 0 judged (part), not run (top)
+     - 12 trunk shapes below M4 (part), 4 below M6 after the top's route
+     - release 1.1 run
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL

@@ -176,6 +176,151 @@ partition that was one of the four nets in each pass, and a pass took about
 half an hour with other runs on the machine, about 10 minutes for each of
 its three routes.
 
+Fixed-wiring trial
+------------------
+
+The detailed router reads a net whose wire begins with a FIXED path as a
+fixed net: it checks the other nets' rules against that net's shapes as for
+any routed net, but never routes it again. The trial tests that on the
+installed build with ``trials/fixed_trunks.tcl``, which is not part of the
+flow. It reads a level's trunk-stage database, releases the trunks as the
+flow's detailed route does (special wires off, global-route guides back from
+``5_2_trunk.guides``, access points cleared, non-default rules kept), and
+encodes each trunk's wire again as FIXED with the same paths, points, vias
+and patches. It stops if the decoded wire or its shapes differ in any item
+from the trunk stage's, and after the route it compares every trunk's shapes
+with the trunk stage's again. Each level's route ran in a build folder of
+its own at 6 threads, beside the release run at 8.
+
+The script's own lines on the partition's trunk-stage database (the
+stage-by-stage build, whose guides equal those that the flow's route read,
+and whose stage figures equal the release run's)::
+
+  trunk route: 134 trunk nets released with their guides
+  fixed trunks: 134 trunk nets encoded as FIXED, same geometry (17614 points, 6132 vias, 1846 patches)
+  fixed trunks: detailed route took 2659 s at 6 threads
+  fixed trunks: after the route, 0 of 134 trunk nets differ from the trunk stage; wire types FIXED
+  rule_check: ok    0 trunk shapes below M4 away from the pins, 10122 on M4-M5, 8806 pin access near a pin's global-routing cell
+
+The router kept every trunk as it was, and the rule check passes on the
+routed partition. The trunks are still in the router's reports: 5, 4 and 1
+of the violations after iterations 1 to 3 are shorts that name a trunk, and
+the router cleared them by moving the other net. The flow's later stages
+then ran on the trial's route in the same folder (``make`` from the repair
+stage, whose first pass found no trunk to route), and ``signoff run
+signoff/vtx_part.toml --only routing,drc`` judged the final database and
+its GDS::
+
+  PASS  routing      6 of 6 items passed, 620 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  PASS  drc          3 of 3 items passed, 1584 s
+          note: the deck ran on 36 of the die's 156 windows; --seed draws others
+
+The corner spacing that the special-wire hold of the run record "Clock
+trunks below their layers" missed is judged by these two checks, and both
+pass. The trial's partition was then carried through ``make part-handoff
+part-gds`` in its folder, and the whole rule check and a whole sign-off run
+passed on it::
+
+  rule_check: ok    0 trunk shapes below M4 away from the pins, 10122 on M4-M5, 8806 pin access near a pin's global-routing cell
+  rule_check: PASS build/vtx_part/6_final.odb
+  SIGNOFF PASS vtx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=============================== =============================== ===============================
+Partition                       flow's route (release run)      fixed trunks (trial)
+=============================== =============================== ===============================
+trunk shapes below M4           16 on 4 nets after the route,   0, at every stage to the final
+                                12 on 3 after the repair        database
+violations per iteration        9962, 971, 587, 13, 0           9830, 966, 600, 9, 0
+detailed route time             31.6 minutes at 8 threads       43.5 minutes at 6 threads
+wire length                     145,778 um                      145,767 um
+routing and DRC checks          pass (whole sign-off run)       pass (``--only routing,drc``,
+                                                                and a whole sign-off run)
+rule check                      fails (trunk shapes)            passes
+setup and hold, ECO report      +42.4 ps (SS), +4.25 ps (FF)   +42.5 ps (SS) and +4.2 ps (FF)
+=============================== =============================== ===============================
+
+At the top the trial ran first on the top's trunk-stage database that was
+still on the machine from the released-trunk trial above (placed on
+release 1.0's partition views). The same database routed with the trunks
+released had left 10 shapes on 3 nets (violations 3363, 451, 172, 3, 0).
+With the trunks fixed::
+
+  trunk route: 111 trunk nets released with their guides
+  fixed trunks: 111 trunk nets encoded as FIXED, same geometry (9667 points, 3158 vias, 1081 patches)
+  fixed trunks: non-default rules of the trunks, kept: none 5 clock_trunk 106
+  fixed trunks: detailed route took 751 s at 6 threads
+  fixed trunks: after the route, 0 of 111 trunk nets differ from the trunk stage; wire types FIXED
+  trunk count: 0 trunk shapes below M6 away from the pins, 3031 on M6-M7, 7080 pin access near a pin's global-routing cell
+
+The violations per iteration were 3338, 445, 166, 2 and 0. The top's ECO
+stage on that database then stopped in its incremental detailed route on
+``[ERROR DRT-1231] Pin u_ring_core.core_rsq\[13\]$_SDFF_PN0_/SE does not
+have access point``, after repair had inserted 1,045 functional and 1,244
+shift-mode hold buffers. That database was placed on views older than the
+partition's current ones, so its ECO is not the flow's, and the trial's
+sign-off checks at the top were run on the release run's database instead.
+
+On the release run's top trunk-stage database (copied as soon as the run
+wrote it, with the run's partition views), the trial's lines were::
+
+  trunk route: 104 trunk nets released with their guides
+  fixed trunks: 104 trunk nets encoded as FIXED, same geometry (9984 points, 3274 vias, 1158 patches)
+  fixed trunks: non-default rules of the trunks, kept: none 5 clock_trunk 99
+  fixed trunks: detailed route took 853 s at 6 threads
+  fixed trunks: after the route, 0 of 104 trunk nets differ from the trunk stage; wire types FIXED
+  trunk count: 0 trunk shapes below M6 away from the pins, 3341 on M6-M7, 7141 pin access near a pin's global-routing cell
+
+The five trunk nets without a rule are the ``scan_clk`` port's net and the
+nets from the three clock port buffers and the ``scan_clk`` input buffer to
+the clock multiplexers, which the tree stage leaves on the default rule.
+
+The violations per iteration were 3154, 290, 176, 2 and 0; the flow's route
+of the same database in the release run gave 3196, 292, 178, 2 and 0 and
+left 4 trunk shapes below M6. The top's ECO stage then stopped in its
+incremental detailed route on ``[ERROR DRT-1231] Pin
+u_dealer.column\[3\].data_q\[21\]$_DFF_P_/D does not have access point``,
+as the release run's own ECO did at the same pin (run record "Release 1.1
+run"). The trial's sign-off checks were therefore run on a final database
+made from the trial's route with the ECO and repair stages left out (the
+route copied for the repair stage's database, then ``make`` for the final
+stage and the GDS), so its hold figures are those before the ECO's hold
+repair::
+
+  trunk count: 0 trunk shapes below M6 away from the pins, 3341 on M6-M7, 7141 pin access near a pin's global-routing cell
+  FAIL  routing      4 of 6 items passed, 360 s
+          fail rules/Short/M6: 1 in .../routing/violations.txt: core_clock_root_clk and register_clock_delay0_clk at 7.056 141.968 um
+          fail shorts: 1 shorts: core_clock_root_clk to register_clock_delay0_clk on M6 at 7.039 141.968 um
+  PASS  drc          3 of 3 items passed, 2293 s
+          note: the deck ran on 302 of the die's 1508 windows; --seed draws others
+
+The short joins two trunk nets of the core clock, both fixed, 7 um from the
+die's west edge, near the clock ports. No report of the router named it, and
+its last iteration reported 0 violations, so the router does not report a
+short between two fixed nets; with both fixed it could not have moved
+either. In the flow's route of the same database, where the trunks are
+released, ``register_clock_delay0_clk`` is one of the two nets whose
+shapes leave M6 and M7 (0.205 um beyond a pin), the other being ``net2269``
+(0.443 um), so the short is a likely reason why the released route moves
+it; the flow's route was not read at that point. The fixed-wiring route
+would need a trunk stage that leaves no short between trunks before it can
+serve the top.
+
+============================ ================================ ================================
+Top                          flow's route (release run)       fixed trunks (trial)
+============================ ================================ ================================
+trunk shapes below M6        4 after the route (the run       0 after the route and in the
+                             stopped in the ECO)              final database
+violations per iteration     3196, 292, 178, 2, 0             3154, 290, 176, 2, 0
+detailed route time          10.6 minutes at 8 threads        14.2 minutes at 6 threads
+routing check                not run (no final database)      fails: one M6 short between two
+                                                              trunk nets
+DRC check                    not run                          passes (302 of 1,508 windows)
+setup and hold, ECO report   before the route that stopped:   before the route that stopped:
+                             setup +113.5 ps, hold +16.3 ps   setup +113.4 ps, hold +16.1 ps
+                             (func) and +20.0 ps (shift)      (func) and +20.0 ps (shift)
+============================ ================================ ================================
+
 Runs
 ----
 
@@ -217,7 +362,9 @@ The ECO stages moved no trunk in release 1.0: the rule check reads 407
 top has not been run through the current flow. Its released-trunk trial
 left 10 shapes on 3 nets after the detailed route.
 
-Not run: a whole ``make signoff`` of the current flow, the top's trunk stage,
-repair and ECOs with the partition's new views, the partition's repair
-stage past its first pass, and the hand-off views and view checks of a new
-release.
+The release run of the current flow (run record "Release 1.1 run") then
+repeated the partition's stages, repair pass included, and ran the top's
+trunk stage and detailed route, but stopped in the top's first ECO. Not run
+on the current flow: the top's hold ECO, trunk repair, final stage and
+sign-off, the partition's repair past its first pass, and the hand-off views
+and view checks of a new release.

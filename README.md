@@ -12,25 +12,35 @@ It has two levels: eight hardened partitions (`vtx_part`, four
 
 ![Routed top level](runs/vtx_top_route.png)
 
-The partition and the top each pass a whole sign-off run (SIGNOFF PASS at
-both levels) in one `make signoff` from a clean checkout of commit d3ff684
-with an empty `build/` folder (release 1.0). The design is not signed off:
-the clock trunk layer rule fails at both levels. The RTL is frozen at
-commit fe091e5.
+Release 1.0 (commit 4267933, the flow and design of d3ff684) is the release
+of record: the partition and the top each pass a whole sign-off run
+(SIGNOFF PASS at both levels) in one `make signoff` from a clean checkout
+with an empty `build/` folder. The design is not signed off: the clock trunk
+layer rule fails at both levels. The RTL is frozen at commit fe091e5.
 
-The flow has changed since release 1.0, and no whole `make signoff` of the
-current flow has finished yet. Both levels now route their clock trunks in a
-trunk stage ahead of the other nets and then repair those that the detailed
-route moved, the partition's trunks keep double spacing, and the top's shift-mode hold
-repair also times `scan_en`. With these changes the partition's detailed
-route moves 16 trunk shapes of 4 nets below M4 (407 in release 1.0), and a
-whole sign-off run passes on that partition. The first pass of the trunk
-repair then took it to 12 shapes with no routing violation; the later
-passes have not been run (run record "Clock trunk stage and repair"). The top has not been run through the current
-flow. The flat timing script now times `scan_en` in shift mode and fails on
-any unconstrained endpoint, so on the release 1.0 databases it fails with
-hold misses of `scan_en` to the top's scan flops (Verification, Netlist and
-layout checks).
+The flow has changed since release 1.0. Both levels route their clock
+trunks in a trunk stage ahead of the other nets, release them to the
+detailed route with their guides, and repair in one pass a level the trunks
+that the route moved; the partition's trunks keep double spacing on M4 and
+M5, and the top's shift-mode hold repair and the flat timing check time
+`scan_en`. A `make signoff` of the current flow from a clean clone has not
+finished (run record "Release 1.1 run"). Its partition passed a whole
+sign-off run and `signoff run --release` with 12 trunk shapes left below M4
+(407 in release 1.0), setup +42.4 ps and hold +4.2 ps. Its top left 4
+trunk shapes below M6 after the detailed route (372 in release 1.0) and
+then stopped in its first ECO stage, whose incremental route ends on a pin
+without an access point (DRT-1231); the top has no final database of the
+current flow. The flat timing check, which now times `scan_en` in shift
+mode and fails on any unconstrained endpoint, fails on release 1.0's
+databases with hold misses of `scan_en` to the top's scan flops (table
+below).
+
+A fixed-wiring trial, which is not in the flow, routed the other nets
+around trunks held as FIXED wires (run record "Clock trunk stage and
+repair"). The partition then kept every trunk on its layers: the route
+ended with no violation, and the whole rule check and a whole sign-off run
+passed. The top kept every trunk on its layers too, but one short between
+two trunk nets, left by the trunk stage, fails the routing check.
 
 ## Targets and results
 
@@ -72,18 +82,17 @@ derating, so they are estimates.
 
 Every open item is listed in `signoff/pending` with its figure and reason.
 The manufacturability check (`scripts/rule_check.sh`) fails on the clock
-trunk rule at both levels: the detailed router runs parts of some trunk
-nets on lower layers away from their pins, also when the trunks are routed
-alone first. Trunk passes with the lower layers closed away from the pins
-brought every trunk onto its layers at both levels, but the route around
-the held trunks missed corner spacing to them. Released as ordinary nets
-with their guides, the trunks routed clean with 25 shapes (partition) and
-10 (top) left below their layers. Neither route is in the flow yet (run
-record "Clock trunks below their layers"). The hand-off
-check (`make check-views`) passes the top's LEF abstract and its timing
-views, which read within 1.7 ps of the routed top at every port and corner
-(run record "Top timing views against the routed top", on the clean run's
-routed top).
+trunk rule at both levels: in release 1.0 with 407 shapes below M4 in the
+partition and 372 below M6 at the top, and in the unfinished run of the
+current flow with 12 in the partition and 4 after the top's detailed route.
+The detailed router rips trunks up with the nets of
+its repair workers and routes them again with jogs below the trunk layers
+where signal wires took their tracks, and one repair pass a level does not
+bring them all back (run record "Clock trunk stage and repair"). The
+hand-off check (`make check-views`) passes the top's LEF abstract and its
+timing views written on release 1.0's routed top, which read within 1.7 ps
+of that top at every port and corner (run record "Top timing views against
+the routed top").
 
 ## Using the repository
 
@@ -97,6 +106,7 @@ routed top).
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
+| `trials/fixed_trunks.tcl` | the fixed-wiring trial of the clock trunks, which is not part of the flow (run record "Clock trunk stage and repair") |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
