@@ -117,15 +117,26 @@ top-eco: $(TOP_RESULTS)/5_3_eco.odb
 $(TOP_RESULTS)/5_2_route.spef: $(TOP_RESULTS)/5_2_route.odb $(TOP_SCRIPTS)/top_extract.tcl
 	$(call top_stage,top_extract.tcl,5_2_extract)
 
-$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.spef $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_shift_hold.tcl
-	$(call top_stage,top_eco.tcl,5_3_eco)
+# An ECO stage whose route stops on DRT-1231 runs again in a new session,
+# with the nets on the named pins routed again too, at most three times.
+eco_stage = rm -f $(TOP_RESULTS)/$(2)_access_nets.txt; \
+  for attempt in 1 2 3; do \
+    $(call top_stage,$(1),$(2)) ECO_ACCESS_NETS=$(TOP_RESULTS)/$(2)_access_nets.txt && break; \
+    cp $(TOP_LOGS)/$(2).log $(TOP_LOGS)/$(2)_attempt$$attempt.log; \
+    [ $$attempt -lt 3 ] && grep -q . $(TOP_RESULTS)/$(2)_access_nets.txt || exit 1; \
+  done
+
+$(TOP_RESULTS)/5_3_eco.odb: $(TOP_RESULTS)/5_2_route.spef $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_shift_hold.tcl \
+  $(TOP_SCRIPTS)/top_load.tcl
+	$(call eco_stage,top_eco.tcl,5_3_eco)
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_3_eco.log)
 
 $(TOP_RESULTS)/5_3_eco.spef: $(TOP_RESULTS)/5_3_eco.odb $(TOP_SCRIPTS)/top_extract.tcl
 	$(call top_stage,top_extract.tcl,5_3_extract) TOP_EXTRACT_STAGE=5_3_eco
 
-$(TOP_RESULTS)/5_4_hold.odb: $(TOP_RESULTS)/5_3_eco.spef $(TOP_SCRIPTS)/top_eco_hold.tcl $(TOP_SCRIPTS)/top_shift_hold.tcl
-	$(call top_stage,top_eco_hold.tcl,5_4_hold)
+$(TOP_RESULTS)/5_4_hold.odb: $(TOP_RESULTS)/5_3_eco.spef $(TOP_SCRIPTS)/top_eco_hold.tcl $(TOP_SCRIPTS)/top_shift_hold.tcl \
+  $(TOP_SCRIPTS)/top_load.tcl
+	$(call eco_stage,top_eco_hold.tcl,5_4_hold)
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_4_hold.log)
 
 # Trunk repair after the last ECO route. Each pass routes the trunks that

@@ -100,11 +100,58 @@ proc eco_route {before} {
       }
     }
   }
+
+  # The route can stop on DRT-1231, a pin without an access point, on a net
+  # whose wire the ECO kept. The stage then names the pin's net in
+  # ECO_ACCESS_NETS and runs again in a new session, which routes that net
+  # again as well. A second route in the same session left 225 violations.
+  set access_nets {}
+  if {[info exists ::env(ECO_ACCESS_NETS)] && [file exists $::env(ECO_ACCESS_NETS)]} {
+    set channel [open $::env(ECO_ACCESS_NETS)]
+    set access_nets [split [string trim [read $channel]] \n]
+    close $channel
+  }
+  foreach name $access_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name of $::env(ECO_ACCESS_NETS)"
+    }
+    if {![dict exists $rerouted $net]} {
+      dict set rerouted $net 1
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $name routed again, since an earlier session stopped on DRT-1231 at one of its pins"
+  }
   puts "eco: [dict size $rerouted] nets to reroute"
   global_route -end_incremental
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set failed [catch {
+    tee -variable route_log [list detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+      -droute_end_iter 64 -verbose 1]
+  } message]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$pins ne "" && [info exists ::env(ECO_ACCESS_NETS)]} {
+      set channel [open $::env(ECO_ACCESS_NETS) a]
+      foreach {match pin} $pins {
+        # the database keeps the escapes of the name that the router prints
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]}]
+        if {$net eq "NULL"} {
+          close $channel
+          error "eco: no net on pin $pin"
+        }
+        puts $channel [$net getName]
+        puts "eco: DRT-1231 at $pin, net [$net getName] named in $::env(ECO_ACCESS_NETS)"
+      }
+      close $channel
+    }
+    error $message
+  }
 
   # Stop on any violation that the route leaves, since the stage's database
   # would otherwise carry it on
