@@ -115,7 +115,11 @@ scan flops' data pins, and it gets the input delay of the tester's other
 data ports (5,000 ps and 0 ps on ``scan_clk``), so that its own paths to the
 scan flops' enable pins are repaired too. Only new and resized cells move,
 and only their nets are routed again. The stage stops if that route leaves
-any violation in its report.
+any violation in its report. A route that stops on a pin without an access
+point (DRT-1231), on a net whose wire the ECO kept, names that net, and the
+stage runs again in a new session that routes the net again as well, at
+most three sessions a stage; a second route in the same session had left
+225 violations.
 
 Power
 -----
@@ -227,9 +231,9 @@ The clock layer range gives the trunk nets the right global-routing guides,
 but the detailed router still runs parts of some trunks on lower layers away
 from their pins, because it rips trunks up with the other nets of its
 repair workers and routes them again with jogs through M3 where signal wires
-took their tracks. In the release run of the current flow, which did not
-finish (run record "Release 1.1 run"), the trunk stage and the spacing rule
-brought the partition from 407 such shapes to 16 after the detailed route,
-and its one repair pass to 12; the top's detailed route left 4 (372 in
-release 1.0). The trunk rule is therefore not met (run record "Clock trunk
-stage and repair").
+took their tracks. In the release 1.1 run (run record "Release 1.1 run"),
+the trunk stage and the spacing rule brought the partition from 407 such
+shapes to 16 after the detailed route, and its one repair pass to 12; the
+top's detailed route left 4 (372 in release 1.0), and its repair pass 2.
+The trunk rule is therefore not met (run record "Clock trunk stage and
+repair").

@@ -100,22 +100,22 @@ the block's clock pin.
      - Source
    * - func
      - ``clk``
-     - 507.0, skew 30.6
-     - 382.4, skew 29.1
-     - 313.0, skew 27.7
-     - clean sign-off
+     - 484.1, skew 18.0
+     - 370.7, skew 12.3
+     - 308.3, skew 16.0
+     - release 1.1 run
    * - func
      - ``ring_clk``
-     - 542.7, skew 5.1
-     - 393.2, skew 4.0
-     - 307.0, skew 7.3
-     - clean sign-off
+     - 501.5, skew 13.7
+     - 362.4, skew 17.2
+     - 282.7, skew 18.3
+     - release 1.1 run
    * - shift
      - ``scan_clk``
-     - 540.4, skew 35.1
-     - 405.1, skew 28.2
-     - 329.2, skew 28.4
-     - clean sign-off
+     - 514.2, skew 28.2
+     - 390.5, skew 13.2
+     - 321.9, skew 25.1
+     - release 1.1 run
 
 The timing views carry the tree as a minimum and a maximum clock tree path on
 the clock pins, without derating:
@@ -129,15 +129,19 @@ the clock pins, without derating:
      - FF
      - Source
    * - ``clk``
-     - 444.2 to 543.6
-     - 337.4 to 416.5
-     - 277.9 to 345.0
-     - ``make top-handoff``, clean run's top
+     - 417.6 to 538.8
+     - 322.6 to 402.1
+     - 270.2 (minimum), 197.0 (maximum)
+     - ``make top-handoff``, release 1.1 run's top
    * - ``ring_clk``
-     - 512.8 to 544.7
-     - 373.3 to 395.4
-     - 292.2 to 313.7
-     - ``make top-handoff``, clean run's top
+     - 474.0 to 510.3
+     - 344.0 to 376.8
+     - 269.0 to 299.2
+     - ``make top-handoff``, release 1.1 run's top
+
+The FF view's maximum on ``clk`` lies below its minimum, which no view
+check reads; the cause was not found, so read the FF tree of ``clk`` from
+the SPEF or the insertion delay above rather than from that attribute.
 
 Port budgets
 ------------
@@ -199,24 +203,24 @@ of setup and 8 ps of hold uncertainty and 5% on-chip variation.
      - TT
      - FF
    * - input setup
-     - 116.3 (``cand_data[43]``)
-     - 242.2 (``cand_data[43]``)
-     - 308.5 (``cand_data[43]``)
+     - 67.5 (``cand_data[28]``)
+     - 213.0 (``cand_data[28]``)
+     - 290.8 (``cand_data[28]``)
    * - input hold
-     - 86.7 (``cand_data[51]``)
-     - 43.0 (``cand_data[47]``)
-     - 12.8 (``cand_data[51]``)
+     - 137.6 (``cand_data[45]``)
+     - 71.2 (``cand_data[50]``)
+     - 30.6 (``cand_data[50]``)
    * - output setup
-     - 306.5 (``res_data[0]``)
-     - 365.2 (``res_data[0]``)
-     - 398.9 (``res_data[0]``)
+     - 365.8 (``res_data[3]``)
+     - 395.6 (``res_data[3]``)
+     - 413.2 (``res_data[3]``)
    * - output hold
-     - 122.6 (``res_data[63]``)
-     - 87.0 (``res_data[63]``)
-     - 67.2 (``res_data[63]``)
+     - 92.4 (``res_valid``)
+     - 72.7 (``res_valid``)
+     - 61.6 (``res_valid``)
 
 ``make port-slack`` gives these figures, one corner a session on the
-extracted SPEF, here for the routed top of the clean run of d3ff684. The
+extracted SPEF, here for the routed top of the release 1.1 run. The
 candidate and result ports are timed against the budgets above, with the
 block's 5% derating.
 
@@ -244,8 +248,8 @@ rail. A sparser bump plan gives a larger drop than the figures below.
      - 79, x = 5.984 to 505.184 um, pitch 6.4 um, 1.6 um wide
      - ``make check-views``
    * - power, workload at TT
-     - 452.4 mW (eight partitions at 55.7 mW each)
-     - top, hold ECO at FF
+     - 452.1 mW (eight partitions at 55.7 mW each)
+     - release 1.1 run
    * - current per rail at 0.7 V
      - 646 mA
      - from the power figure
@@ -254,10 +258,10 @@ rail. A sparser bump plan gives a larger drop than the figures below.
      - implementation plan (Power)
    * - static drop, top
      - 1.86% (13 mV) on VDD, 1.57% (11 mV) on VSS
-     - top, hold ECO at FF
+     - release 1.1 run
    * - static drop, partition
      - 0.45% on VDD, 0.49% on VSS
-     - partition, 52% outline, ECO swaps
+     - release 1.1 run
 
 The grid over the partitions and the drop before and after it are in the run
 record "Top: power grid by region".
@@ -393,22 +397,21 @@ only if the check catches each.
      - passes
      - ``make check-views``
    * - timing, SS
-     - passes: setup +0.0 to +1.7 ps, hold -1.5 to +0.0 ps
+     - passes: setup +0.1 to +1.5 ps, hold -1.4 to +0.1 ps
      - ``make check-views``
    * - timing, TT
-     - passes: setup +0.1 to +1.7 ps, hold -1.5 to -0.1 ps
+     - passes: setup +0.1 to +1.4 ps, hold -1.4 to +0.0 ps
      - ``make check-views``
    * - timing, FF
-     - passes: setup +0.1 to +1.5 ps, hold -1.5 to -0.1 ps
+     - passes: setup +0.1 to +1.5 ps, hold -1.5 to +0.0 ps
      - ``make check-views``
    * - plants
      - all eight caught
      - ``make check-views-plant``
 
-These figures come from views written on the routed top of the clean run of
-d3ff684 (run record "Top timing views against the routed top"). Views
-written before that change were up to 47.1 ps optimistic in setup and
-54.6 ps in hold at SS.
+These figures come from the views of the release 1.1 run's routed top
+(run record "Release 1.1 run"). Release 1.0's views were up to 47.1 ps
+optimistic in setup and 54.6 ps in hold at SS; release 1.1's replace them.
 
 Estimates and sign-off
 ----------------------
@@ -424,8 +427,8 @@ These figures rest on estimates:
 * The top's drop analysis feeds each partition at one point, its centre, so
   the loss in the partitions' M5 pins may be overstated.
 
-Both levels pass a whole sign-off run on their routed databases (runs
-"partition, 52% outline, ECO swaps" and "top, hold ECO at FF").
+Both levels pass a whole sign-off run and ``signoff run --release`` on the
+release 1.1 run's databases (run record "Release 1.1 run").
 
 .. list-table:: Sign-off status
    :header-rows: 1
@@ -434,33 +437,35 @@ Both levels pass a whole sign-off run on their routed databases (runs
      - State
      - Source
    * - partition
-     - SIGNOFF PASS, setup +37.1 ps (SS), hold +4.3 ps (FF)
-     - partition, 52% outline, ECO swaps
+     - SIGNOFF PASS, setup +42.4 ps (SS), hold +4.2 ps (FF), clock slew
+       29.1 ps (TT)
+     - release 1.1 run
    * - top
-     - SIGNOFF PASS, setup +90.2 ps (SS), hold +15.7 ps (func, FF) and
-       +13.7 ps (shift, FF), clock slew 31.1 ps (TT)
-     - top, hold ECO at FF
+     - SIGNOFF PASS, setup +74.3 ps (SS), hold +16.7 ps (func, FF) and
+       +18.6 ps (shift, FF), clock slew 25.0 ps (TT)
+     - release 1.1 run
    * - flat timing, both levels
-     - setup +37.1 ps (SS); hold +4.3 ps (FF, both modes)
+     - setup +42.4 ps (SS); hold +4.8 ps (FF, both modes), with ``scan_en``
+       timed in shift mode
      - ``scripts/flat_timing.sh``
    * - clock trunk layers
-     - 407 trunk shapes below M4 in the partition and 372 below M6 at the
+     - 12 trunk shapes below M4 in the partition and 2 below M6 at the
        top; reserved tracks and padding pass at both levels
      - ``scripts/rule_check.sh``
    * - DRC
      - no judged violation in the windows the deck sampled (302 of 1,508
        at the top, 36 of 156 in the partition)
-     - top, hold ECO at FF
+     - release 1.1 run
    * - LVS
      - metal traced to the cells' pins and passing; ASAP7 has no LVS deck
-     - top, hold ECO at FF
+     - release 1.1 run
    * - hand-off views
-     - the abstract passes its check; the timing views read up to 47.1 ps
-       of setup and 54.6 ps of hold more than the routed top at SS
+     - the abstract and the timing views pass their checks at SS, TT and
+       FF; the FF view's maximum clock tree path on ``clk`` is below its
+       minimum (Clocks)
      - ``make check-views``
 
-The block is not signed off while the clock trunk rule fails and until one
-``make signoff`` from a clean checkout has passed.
+The block is not signed off while the clock trunk rule fails.
 
 The project's manufacturability rules and how you check them on the chip's
 database are in the manufacturability rules guide (Checking the rules).

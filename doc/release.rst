@@ -1,5 +1,128 @@
-Daugava-VTX release 1.0
-=======================
+Daugava-VTX releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is the block built from the frozen RTL (commit ``fe091e5``) with
+the flow of commit ``621fed9``: the same eight ``vtx_part`` partitions
+around the ``vtx_top`` spine, routed to GDS on ASAP7 at 1.12 GHz, handed off
+as the views that ``make handoff`` collects, with the rule scripts and the
+integration guide. It replaces release 1.0. Its top timing views replace
+release 1.0's, which were up to 47.1 ps (setup) and 54.6 ps (hold)
+optimistic at SS.
+
+Release run
+~~~~~~~~~~~
+
+The release run is one ``make signoff`` on a clean clone with an empty
+``build/`` folder, every stage on 8 threads, from 14:22 to 20:28 (run
+record "Release 1.1 run"). It ran in five parts in the same clone, because
+top stages stopped four times and were fixed at their cause or around the
+router's error; no fix changes an input of the partition, so make kept the
+partition's stages:
+
+============ =========== ================================================
+Part         Commit      Result
+============ =========== ================================================
+first        1b670a7     partition built and signed off; the top's clock
+                         tree stopped on its slew guard (6 clock pins
+                         over 50 ps)
+second       c20b6cc     top built to its first ECO, whose route stopped
+                         on DRT-1231 (a pin without access point)
+third        f385261     a retry in the same session stopped on looking
+                         the pin's instance up
+fourth       eaf448e     the retry in the same session stayed at 225
+                         violations; stopped
+fifth        621fed9     the ECO stages run again in a new session after
+                         DRT-1231; the top built and signed off
+============ =========== ================================================
+
+On the release run's databases, ``signoff run --release`` was then run on
+each level:
+
+============================ ======================== ========================
+Item                         vtx_part                 vtx_top
+============================ ======================== ========================
+whole sign-off run           SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
+``signoff run --release``    SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
+setup, SS                    +42.4 ps                 +74.3 ps
+hold, FF                     +4.2 ps                  +16.7 ps (func), +18.6 ps
+                                                      (shift)
+clock slew, TT               29.1 ps                  25.0 ps
+static drop VDD / VSS        0.45% / 0.49%            1.86% / 1.57%
+judged DRC                   0 (36 of 156 windows)    0 (302 of 1,508 windows)
+power, workload              55.7 mW                  452.1 mW
+trunk shapes                 12 below M4              2 below M6
+============================ ======================== ========================
+
+The project's own checks in the same run: flat timing (setup +42.4 ps,
+hold +4.8 ps, ``scan_en`` timed), the scan flush (4 of 4 and 5 of 5
+chains), the scan scramble, the four-state reset and the floorplan checks
+pass at both levels; the manufacturability rule check fails on the clock
+trunks. ``make handoff`` collects the views, and ``make check-views`` passes
+the top's abstract and its timing views at SS, TT and FF (view minus routed
+top: setup +0.1 to +1.5 ps, hold -1.5 to +0.1 ps); ``make check-views-plant``
+catches all eight planted faults.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Clock trunk stage: both levels route their clock trunks alone after
+  global route, with the lower layers closed except around the trunk pins,
+  and release them to the detailed route with their guides.
+* Spacing rule: the partition's trunks have single width and double
+  spacing on M4 and M5, as the top's have on M6 and M7.
+* Trunk repair: one pass at each level routes the trunks that the detailed
+  route moved alone and routes their neighbours again.
+* Top timing views: each corner's view carries the block's derating, with
+  an early view beside it for hold.
+* Shift-mode clock gate run: the top bench has an RTL-only run that checks
+  the partitions' clock gates in shift mode.
+* ``scan_en`` is timed in shift mode, with the tester's budget, in the top's
+  shift hold repair and in the flat timing check, which also fails on any
+  unconstrained endpoint.
+* Top clock tree: a split leaf net's kept buffer moves to its group's
+  centre.
+* Top ECO stages: a route that stops on DRT-1231 runs again in a new
+  session, and a route that leaves any violation stops the stage.
+
+Signed off and open
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command passes both levels, but the design is not signed off,
+because the project's manufacturability rule check fails on the clock trunk
+layers: 12 trunk shapes on 3 nets below M4 in the partition and 2 on 1 net
+(``register_clock_delay0_clk``, 0.205 um beyond a pin) below M6 at the top
+lie away from their pins. The detailed router rips trunks up with the nets
+of its repair workers and routes them again below the trunk layers, and one
+repair pass a level repairs only one trunk (run record "Clock trunk stage
+and repair"). A fixed-wiring trial outside the flow kept every trunk on its
+layers at both levels; the top's result has one short between two trunk
+nets, so it is not in the flow.
+
+Also open or estimated:
+
+* The FF timing view's maximum clock tree path on ``clk`` is 197.0 ps,
+  below its minimum of 270.2 ps (SS and TT read 417.6 to 538.8 ps and
+  322.6 to 402.1 ps). The view check, which times the ports, passes at FF;
+  the cause was not found.
+* Every path into or out of an SRAM bank (the banks' timing model is
+  typical only), power (activity from a run without cell delays) and the
+  top's static drop (each partition fed at one point) are estimates.
+* Three mutant survivors of the partition (the sweep tag loaded every
+  cycle, twice, and an off-edge vote turned into a sweep) are proved
+  equivalent under the partition's input rules by ``formal/``, not killed
+  by a test.
+* The DRC deck samples windows of the die (36 of 156 in the partition, 302
+  of 1,508 at the top), and ASAP7 has no LVS deck, so LVS traces metal to
+  the cells' pins.
+* The top's ECO route stopped once on DRT-1231 at a pin whose access point
+  the routed database holds; the cause was not found, and the stage's new
+  session routes the pin's net again.
+
+Release 1.0
+-----------
 
 Release 1.0 is the block built from the frozen RTL (commit ``fe091e5``) with
 the flow of commit ``d3ff684``: eight ``vtx_part`` partitions on the 52%
@@ -8,7 +131,7 @@ is handed off as the views that ``make handoff`` collects, with the rule
 scripts and the integration guide.
 
 Release run
------------
+~~~~~~~~~~~
 
 The release run is one ``make signoff`` on a clean clone of ``d3ff684`` with
 an empty ``build/`` folder (run record "Clean sign-off run"). Its figures
@@ -33,7 +156,7 @@ the scan scramble, the four-state reset and the floorplan checks pass at
 both levels; the manufacturability rule check fails on the clock trunks.
 
 Signed off and open
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The sign-off command passes both levels, but the design is not signed off,
 because two of the project's own checks fail:

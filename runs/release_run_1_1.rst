@@ -4,11 +4,13 @@ Release 1.1 run
 The release run of release 1.1 is ``make signoff`` on a clean clone of the
 flow with an empty ``build/`` folder, every stage on 8 threads, with the
 trunk repair capped at one pass a level (Routing and views in the
-implementation guide). It did not finish: the partition passed its whole
-sign-off run, and the top stopped twice, in its clock tree stage and in its
-first ECO stage. The first stop was fixed at its cause and the run went on
-in the same clone; the second was not fixed, so release 1.1 is not made and
-release 1.0 stays the release of record.
+implementation guide). It ran from 14:22 to 20:28 in five parts in the same
+clone (about 5 hours 15 minutes of make time), because the top stopped four
+times: once in its clock tree stage and three times in its first ECO stage.
+No fix changes an input of the partition, so make kept the partition's
+stages, and each part ran the partition's sign-off again on them with the
+same verdict and figures. Both levels then passed their whole sign-off
+runs.
 
 First part: commit 1b670a7
 --------------------------
@@ -89,8 +91,8 @@ ECO route              stopped in its third iteration (3629, 281 violations) on
                        does not have access point``
 ====================== ============================================================
 
-Third part: commits f385261 and eaf448e
----------------------------------------
+Third and fourth parts: commits f385261 and eaf448e
+---------------------------------------------------
 
 The ECO's route was given a retry in the same session: on DRT-1231 it
 destroys the wires of the nets on the named pins and routes again (the
@@ -103,15 +105,92 @@ its fifth iteration to its 64th, and the stage went on with them::
   eco: route attempt 1 stopped on DRT-1231 at u_dealer.column\[3\].data_q\[21\]$_DFF_P_/D, net net1721 routed again
   [INFO DRT-0199]   Number of violations = 225.
 
-The run was stopped in the next stage. The pin's cell is a flip-flop that
+The fourth part was stopped in the next stage. The pin's cell is a flip-flop that
 the ECO does not move, and in the routed database its D pin has a preferred
 access point, so the router lost or could not use that access point in the
-ECO's session; the cause was not found in this run. The retry is taken
-out again (commit 9b4894b), and the ECO route now stops the stage on any
-violation that it leaves: its count reads 225 on that route's report and 0
-on release 1.0's.
+ECO's session; the cause was not found in this run. The in-session retry
+was taken out again (commit 9b4894b), and the ECO route now stops the stage
+on any violation that it leaves: its count reads 225 on that route's report
+and 0 on release 1.0's.
 
-Not run: the top's hold ECO, trunk repair, final stage, GDS and sign-off,
-the project's own checks on the top and in flat timing, ``make handoff``,
-``make check-views``, ``make port-slack`` and the top's ``signoff run
---release``.
+A probe in a scratch folder then ran the ECO stage in a new session on the
+release run's routed top, with the wire of ``net1721`` (the net on that D
+pin) destroyed along with the ECO's own nets. Its route ended clean
+(3632, 288, 212, 4 and 0 violations), past the iteration where the first
+session had stopped.
+
+Fifth part: commit 621fed9
+--------------------------
+
+Each top ECO stage now runs again in a new session when its route stops on
+DRT-1231: the stopped session names the nets on the pins in the stage's
+``_access_nets.txt``, and the next session routes them again with the ECO's
+own nets, at most three sessions a stage. The ECO stages also depend on the
+script that holds the route, so make ran both of them again when
+``make -j2 signoff`` resumed in the same clone from 19:01 (the partition's
+sign-off ran beside the top's stages)::
+
+  eco: DRT-1231 at u_dealer.column\[3\].data_q\[21\]$_DFF_P_/D, net net1721 named in .../5_3_eco_access_nets.txt
+  eco: net1721 routed again, since an earlier session stopped on DRT-1231 at one of its pins
+  eco: the route left no violation
+
+====================== ============================================================
+Top stage              Result
+====================== ============================================================
+ECO                    first session stopped on DRT-1231 at the same pin; second
+                       session clean (3632, 288, 212, 4 and 0 violations)
+hold ECO at FF         48 new or resized cells, 94 nets routed again, clean in one
+                       session (123, 6, 7 and 0 violations); hold +18.3 ps in its
+                       report
+trunk repair           one pass: one trunk routed alone, 4 violations found, 3 nets
+                       routed again, 0 violations; 4 trunk shapes on 2 nets to 2
+                       on 1 net, kept; ``register_clock_delay0_clk`` is left,
+                       0.205 um beyond a pin
+final, GDS             2 trunk shapes below M6 in the final database
+====================== ============================================================
+
+The top's whole sign-off run and the project's own checks::
+
+  SIGNOFF PASS vtx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  flat timing: PASS
+  rule_check: FAIL  2 trunk shapes below M6 away from the pins, 3330 on M6-M7, 7147 pin access near a pin's global-routing cell
+  rule_check: FAIL  12 trunk shapes below M4 away from the pins, 10093 on M4-M5, 8822 pin access near a pin's global-routing cell
+  reset four-state: PASS
+  scan scramble: PASS
+  make signoff rc=2
+
+The scan flush passed with 4 of 4 and 5 of 5 chains, and both floorplan
+checks passed. ``make signoff`` ends with an error because the rule check
+fails.
+
+======================== ==========================================
+Top (release run)        Figure
+======================== ==========================================
+setup, SS                +74.3 ps
+hold, FF                 +16.7 ps (func), +18.6 ps (shift)
+port skew                28.2 ps (``scan_clk``, SS); 18.0 ps
+                         (``clk``, SS)
+clock slew, TT           25.0 ps
+static drop              1.86% (VDD), 1.57% (VSS)
+power, workload          452.1 mW
+judged DRC               0 (302 of 1,508 windows)
+mutants                  30 of 30; control 18 of 20 (17 of 20 by
+                         the design's own bench)
+trunk shapes below M6    2 on 1 net (release 1.0: 372)
+flat timing              setup +42.4 ps (SS); hold +4.8 ps (FF,
+                         both modes), +14.8 ps (SS)
+======================== ==========================================
+
+After the run, in the same clone: ``make handoff`` (1 minute),
+``make check-views`` (layout and timing at SS, TT and FF pass; view minus
+routed top: setup +0.1 to +1.5 ps, hold -1.5 to +0.1 ps), ``make
+check-views-plant`` (all eight plants caught), ``make port-slack``, and
+``signoff run --release`` on each level with its own output folder::
+
+  SIGNOFF PASS vtx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS vtx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The FF timing view's maximum clock tree path on ``clk`` reads 197.0 ps,
+below its minimum of 270.2 ps, while the SS and TT views read 417.6 to
+538.8 ps and 322.6 to 402.1 ps. No check reads that attribute, and its
+cause was not found.

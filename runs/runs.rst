@@ -221,16 +221,15 @@ gives them was not reached.
      - 0 trunk shapes below M6; routing check fails on one M6 short
        between two trunk nets
      - trunk stage
-   * - release 1.1 run (``make signoff``, 1b670a7 to eaf448e), not finished
+   * - release 1.1 run (``make signoff`` in five parts, 1b670a7 to 621fed9)
      - both
-     - partition GDS, whole sign-off and ``--release`` PASS; top stopped in
-       its first ECO (DRT-1231)
-     - +42.4 (part), not run (top)
-     - 0 (part)
-     - +4.2 (part), not run (top)
+     - GDS, whole sign-off of both levels PASS, ``--release``, own checks
+     - +42.4 (part), +74.3 (top)
      - 0
-     - 0 judged (part), not run (top)
-     - 12 trunk shapes below M4 (part), 4 below M6 after the top's route
+     - +4.2 (part), +16.7 (top)
+     - 0
+     - 0 judged
+     - 12 trunk shapes below M4 (part), 2 below M6 (top)
      - release 1.1 run
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)

@@ -54,22 +54,22 @@ reproduced the trials exactly: 25 trunk shapes on 7 nets in the partition
 violations within 1 um that name the trunk net, and the trunk's wires in the
 trunk stage's database were compared with those in the routed one.
 
-========================================= ====== ================================== ==============================
-Trunk net (partition)                     Shapes Moved piece                        Evidence in the reports
-========================================= ====== ================================== ==============================
-``clknet_0_u_store.entry[0]...gated_clk`` 6      two M3 jogs, 2.6 and 5.4 um from   iteration 1: short on M2 with
-                                                 the nearest pin                    the leaf net of ``entry[9]``
-``clknet_0_u_store.entry[4]...gated_clk`` 3      M3 jog, 4.5 um from a pin          iterations 1 and 2: shorts with
-                                                                                    ``u_issue.read_a1[5]`` (M3) and
-                                                                                    ``_17530_`` (M2); its former M5
-                                                                                    track is held by ``net1377``
-``clknet_0_u_store.entry[7]...gated_clk`` 3      M3 jog, 6.3 um from a pin          no report; its former M5 track
-                                                                                    is held by ``net827``
-``clknet_0_u_store.entry[9]...gated_clk`` 3      M3 jog, 2.9 um from a pin          no report
-``clknet_0_u_store.entry[14]...gated_clk``3      M3 jog, 3.1 um from a pin          no report
-``clknet_0_u_result.data_clk``            4      M3 jog, 0.9 um from a pin          no report
-``clknet_2_2_0_clk_regs``                 3      M3 jog, 3.3 um from a pin          no report
-========================================= ====== ================================== ==============================
+========================================== ====== ================================== ==============================
+Trunk net (partition)                      Shapes Moved piece                        Evidence in the reports
+========================================== ====== ================================== ==============================
+``clknet_0_u_store.entry[0]...gated_clk``  6      two M3 jogs, 2.6 and 5.4 um from   iteration 1: short on M2 with
+                                                  the nearest pin                    the leaf net of ``entry[9]``
+``clknet_0_u_store.entry[4]...gated_clk``  3      M3 jog, 4.5 um from a pin          iterations 1 and 2: shorts with
+                                                                                     ``u_issue.read_a1[5]`` (M3) and
+                                                                                     ``_17530_`` (M2); its former M5
+                                                                                     track is held by ``net1377``
+``clknet_0_u_store.entry[7]...gated_clk``  3      M3 jog, 6.3 um from a pin          no report; its former M5 track
+                                                                                     is held by ``net827``
+``clknet_0_u_store.entry[9]...gated_clk``  3      M3 jog, 2.9 um from a pin          no report
+``clknet_0_u_store.entry[14]...gated_clk`` 3      M3 jog, 3.1 um from a pin          no report
+``clknet_0_u_result.data_clk``             4      M3 jog, 0.9 um from a pin          no report
+``clknet_2_2_0_clk_regs``                  3      M3 jog, 3.3 um from a pin          no report
+========================================== ====== ================================== ==============================
 
 ============================== ====== ===================================== ====================================
 Trunk net (top)                Shapes Moved piece                           Evidence in the reports
@@ -237,7 +237,7 @@ wire length                     145,778 um                      145,767 um
 routing and DRC checks          pass (whole sign-off run)       pass (``--only routing,drc``,
                                                                 and a whole sign-off run)
 rule check                      fails (trunk shapes)            passes
-setup and hold, ECO report      +42.4 ps (SS), +4.25 ps (FF)   +42.5 ps (SS) and +4.2 ps (FF)
+setup and hold, ECO report      +42.4 ps (SS), +4.25 ps (FF)    +42.5 ps (SS) and +4.2 ps (FF)
 =============================== =============================== ===============================
 
 At the top the trial ran first on the top's trunk-stage database that was
@@ -281,7 +281,8 @@ left 4 trunk shapes below M6. The top's ECO stage then stopped in its
 incremental detailed route on ``[ERROR DRT-1231] Pin
 u_dealer.column\[3\].data_q\[21\]$_DFF_P_/D does not have access point``,
 as the release run's own ECO did at the same pin (run record "Release 1.1
-run"). The trial's sign-off checks were therefore run on a final database
+run"); the trial ran the ECO of commit c20b6cc, before the ECO stages ran
+again in a new session after that error. The trial's sign-off checks were therefore run on a final database
 made from the trial's route with the ECO and repair stages left out (the
 route copied for the repair stage's database, then ``make`` for the final
 stage and the GDS), so its hold figures are those before the ECO's hold
@@ -309,14 +310,14 @@ serve the top.
 ============================ ================================ ================================
 Top                          flow's route (release run)       fixed trunks (trial)
 ============================ ================================ ================================
-trunk shapes below M6        4 after the route (the run       0 after the route and in the
-                             stopped in the ECO)              final database
+trunk shapes below M6        4 after the route, 2 after the   0 after the route and in the
+                             repair, in the final database    final database
 violations per iteration     3196, 292, 178, 2, 0             3154, 290, 176, 2, 0
 detailed route time          10.6 minutes at 8 threads        14.2 minutes at 6 threads
-routing check                not run (no final database)      fails: one M6 short between two
+routing check                passes (whole sign-off run)      fails: one M6 short between two
                                                               trunk nets
-DRC check                    not run                          passes (302 of 1,508 windows)
-setup and hold, ECO report   before the route that stopped:   before the route that stopped:
+DRC check                    passes (302 of 1,508 windows)    passes (302 of 1,508 windows)
+setup and hold, ECO report   before the ECO's route:          before the route that stopped:
                              setup +113.5 ps, hold +16.3 ps   setup +113.4 ps, hold +16.1 ps
                              (func) and +20.0 ps (shift)      (func) and +20.0 ps (shift)
 ============================ ================================ ================================
@@ -363,8 +364,8 @@ top has not been run through the current flow. Its released-trunk trial
 left 10 shapes on 3 nets after the detailed route.
 
 The release run of the current flow (run record "Release 1.1 run") then
-repeated the partition's stages, repair pass included, and ran the top's
-trunk stage and detailed route, but stopped in the top's first ECO. Not run
-on the current flow: the top's hold ECO, trunk repair, final stage and
-sign-off, the partition's repair past its first pass, and the hand-off views
-and view checks of a new release.
+repeated the partition's stages, repair pass included, and carried the top
+through its trunk stage, route, ECOs and one repair pass, which took the
+top from 4 trunk shapes to 2; both levels passed their whole sign-off runs.
+Not run on the current flow: the repair past its first pass at either
+level.

@@ -12,28 +12,22 @@ It has two levels: eight hardened partitions (`vtx_part`, four
 
 ![Routed top level](runs/vtx_top_route.png)
 
-Release 1.0 (commit 4267933, the flow and design of d3ff684) is the release
-of record: the partition and the top each pass a whole sign-off run
-(SIGNOFF PASS at both levels) in one `make signoff` from a clean checkout
-with an empty `build/` folder. The design is not signed off: the clock trunk
-layer rule fails at both levels. The RTL is frozen at commit fe091e5.
+Release 1.1 is the release of record: the frozen RTL (commit fe091e5)
+built with the flow of commit 621fed9 by one `make signoff` from a clean
+clone with an empty `build/` folder, which ran in five parts in the same
+clone because top stages stopped four times on the way (run record
+"Release 1.1 run"). Both levels pass a whole sign-off run and `signoff run
+--release` (SIGNOFF PASS). The design is not signed off: the clock trunk
+layer rule fails at both levels, with 12 trunk shapes below M4 in the
+partition and 2 below M6 at the top (407 and 372 in release 1.0).
 
-The flow has changed since release 1.0. Both levels route their clock
-trunks in a trunk stage ahead of the other nets, release them to the
-detailed route with their guides, and repair in one pass a level the trunks
-that the route moved; the partition's trunks keep double spacing on M4 and
-M5, and the top's shift-mode hold repair and the flat timing check time
-`scan_en`. A `make signoff` of the current flow from a clean clone has not
-finished (run record "Release 1.1 run"). Its partition passed a whole
-sign-off run and `signoff run --release` with 12 trunk shapes left below M4
-(407 in release 1.0), setup +42.4 ps and hold +4.2 ps. Its top left 4
-trunk shapes below M6 after the detailed route (372 in release 1.0) and
-then stopped in its first ECO stage, whose incremental route ends on a pin
-without an access point (DRT-1231); the top has no final database of the
-current flow. The flat timing check, which now times `scan_en` in shift
-mode and fails on any unconstrained endpoint, fails on release 1.0's
-databases with hold misses of `scan_en` to the top's scan flops (table
-below).
+The flow routes the clock trunks of both levels in a trunk stage ahead of
+the other nets, releases them to the detailed route with their guides, and
+repairs in one pass a level the trunks that the route moved; the
+partition's trunks keep double spacing on M4 and M5. The top's shift-mode
+hold repair and the flat timing check time `scan_en`, and the top's ECO
+stages run again in a new session when their route stops on a pin without
+an access point (DRT-1231).
 
 A fixed-wiring trial, which is not in the flow, routed the other nets
 around trunks held as FIXED wires (run record "Clock trunk stage and
@@ -44,55 +38,54 @@ two trunk nets, left by the trunk stage, fails the routing check.
 
 ## Targets and results
 
-The figures come from one `make signoff` of commit d3ff684 from a clean
-checkout with an empty `build/` folder (2 hours 10 minutes on this machine,
-8 threads a stage): the frozen RTL (commit fe091e5) built to GDS at both
-levels, whole `signoff run`s of both levels (version 1.6d, `--record`),
-timed on extracted parasitics with 5% OCV, setup at SS (0.63 V, 100 C) and
-hold at FF, and the project's own scripts on the same databases. The run
-wrote `runs/signoff.csv` with the same figures as the stage-by-stage build
-before it. SRAM paths rest on the banks' typical-only model with 10%
-derating, so they are estimates.
+The figures come from the release 1.1 run (run record "Release 1.1 run";
+14:22 to 20:28 on this machine in five parts, about 5 hours 15 minutes of
+make time, 8 threads a stage): the frozen RTL built to GDS at both levels, whole `signoff run`s of
+both levels (version 1.6d, `--record`), timed on extracted parasitics with
+5% OCV, setup at SS (0.63 V, 100 C) and hold at FF, and the project's own
+scripts on the same databases. The run wrote `runs/signoff.csv`. SRAM paths
+rest on the banks' typical-only model with 10% derating, so they are
+estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vtx_part.toml` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/vtx_top.toml` |
-| release bars | `signoff run --release` passes | partition 29 checks, top 30 checks, both SIGNOFF PASS | `signoff run --release` on the clean run's databases |
-| core clock, partition | 892.857 ps, setup and hold >= 0 | setup +37.1 ps (SS), hold +4.3 ps (FF), both modes | `signoff` slack |
-| core clock, top | 892.857 ps, setup and hold >= 0 | setup +90.2 ps (func, SS); hold +15.7 ps (func, FF), +13.7 ps (shift, FF); port skew 30.6 ps (SS); timed by the partitions' views | `signoff` slack |
-| flat timing, both levels | setup and hold >= 0, both modes, every corner | setup +37.1 ps (func, SS); hold +4.3 ps (func and shift, FF), +15.0 ps (SS), with `scan_en` untimed in shift mode; with `scan_en` timed, shift-mode hold -95.6 ps (SS) and -58.4 ps (FF) on the same databases | `scripts/flat_timing.sh` |
+| release bars | `signoff run --release` passes | partition 29 checks, top 30 checks, SIGNOFF PASS | `signoff run --release` on the release run's databases |
+| core clock, partition | 892.857 ps, setup and hold >= 0 | setup +42.4 ps (SS), hold +4.2 ps (FF), both modes | `signoff` slack |
+| core clock, top | 892.857 ps, setup and hold >= 0 | setup +74.3 ps (func, SS); hold +16.7 ps (func, FF), +18.6 ps (shift, FF); port skew 28.2 ps (shift, SS); timed by the partitions' views | `signoff` slack |
+| flat timing, both levels | setup and hold >= 0, both modes, every corner | setup +42.4 ps (func, SS); hold +4.8 ps (func and shift, FF), +14.8 ps (SS), with `scan_en` timed in shift mode and no unconstrained endpoint | `scripts/flat_timing.sh` |
 | throughput | one crossing per 28 cycles | 28 cycles | top bench, `+test=workload` |
 | result offset | fixed, at most 256 cycles | 252 cycles, every crossing | top bench, `+test=workload` |
-| cells | about 241,000 and 32 SRAMs | 261,337 standard cells at synthesis (8 x 31,802 + 6,921), 32 SRAMs | `synth_cells` of the release 1.0 run in `runs/signoff.csv`: the synthesized netlists' cells without the banks and the partition instances |
+| cells | about 241,000 and 32 SRAMs | 261,337 standard cells at synthesis (8 x 31,802 + 6,921), 32 SRAMs | `synth_cells` in `runs/signoff.csv`: the synthesized netlists' cells without the banks and the partition instances |
 | partition utilization | 52% on the routed partition | 52.2% (54.6% with padding) | `scripts/layout_figures.tcl` |
 | outline | die at most 14,330 um2 (partition), 150,000 um2 (top) | partition 117.504 x 120.96 um (14,213 um2), top 511.488 x 289.98 um (148,321 um2) | `signoff` goals, floorplan checks |
 | channels | at most 12 um | 10.368 um | top floorplan check |
-| SLVT | at most 32% of cells per level | partition 11.0%, top 4.6% | `scripts/layout_figures.tcl` |
-| clock slew | at most 60 ps | partition 29.5 ps, top 31.1 ps (TT) | `signoff` clocks |
+| SLVT | at most 32% of cells per level | partition 11.0%, top 4.2% | `scripts/layout_figures.tcl` |
+| clock slew | at most 60 ps | partition 29.1 ps, top 25.0 ps (TT) | `signoff` clocks |
 | static IR drop | 0.6% partition, 2.4% top | partition 0.45% (VDD), 0.49% (VSS); top 1.86% (VDD), 1.57% (VSS) | `signoff` ir |
 | DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
-| manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 407 shapes below M4 in the partition and 372 below M6 at the top | `scripts/rule_check.sh` |
+| manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 12 shapes below M4 in the partition and 2 below M6 at the top | `scripts/rule_check.sh` |
 | coverage | 90% of lines and branches | partition 100% and 99.2%, top 100% and 100% | `signoff` coverage |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 15 of 20, top 30 of 30 and 18 of 20 with the RTL-only shift-mode bench run (17 of 20 by the design's own bench); every other survivor is caught by a later run or proved equivalent in `formal/` | `signoff` mutants, `formal/run.sh` |
 | scan chains | every chain shifts | partition 4 of 4, top 5 of 5 | `scripts/scan_flush.sh` on the final netlists |
 | scan scramble | first results after scan and both resets match the model | 16 of 16 results, 5 chains | `scripts/scan_scramble.sh` on the final netlists |
 | reset | no control output unknown after reset | passes at both levels | `scripts/reset_four_state.sh` on the final netlists |
-| power | | partition 55.7 mW, top 452.4 mW with eight partitions | `signoff` power, workload run |
+| power | | partition 55.7 mW, top 452.1 mW with eight partitions | `signoff` power, workload run |
 
 Every open item is listed in `signoff/pending` with its figure and reason.
 The manufacturability check (`scripts/rule_check.sh`) fails on the clock
-trunk rule at both levels: in release 1.0 with 407 shapes below M4 in the
-partition and 372 below M6 at the top, and in the unfinished run of the
-current flow with 12 in the partition and 4 after the top's detailed route.
-The detailed router rips trunks up with the nets of
+trunk rule at both levels: 12 trunk shapes below M4 in the partition and 2
+below M6 at the top. The detailed router rips trunks up with the nets of
 its repair workers and routes them again with jogs below the trunk layers
 where signal wires took their tracks, and one repair pass a level does not
 bring them all back (run record "Clock trunk stage and repair"). The
 hand-off check (`make check-views`) passes the top's LEF abstract and its
-timing views written on release 1.0's routed top, which read within 1.7 ps
-of that top at every port and corner (run record "Top timing views against
-the routed top").
+timing views at SS, TT and FF, which read within 1.5 ps of the routed top at
+every port, and `make check-views-plant` catches all eight planted faults.
+The FF view's maximum clock tree path on `clk` reads 197.0 ps, below its
+minimum of 270.2 ps, which no check reads; it is listed, not explained
+(integration guide, Clocks).
 
 ## Using the repository
 
@@ -126,7 +119,7 @@ Verilog, KLayout and Python 3.
   manufacturability rules
 * `doc/integration.rst` and `doc/rules.rst`: the block for the chip team,
   and how to run the rule scripts on another database
-* `doc/release.rst`: release 1.0, its run and its open items
+* `doc/release.rst`: releases 1.1 and 1.0, their runs and their open items
 * `doc/design_review.rst`: the review findings and the tests that cover them
 * `doc/verification.rst`: the testbench runs, the proofs, the netlist and
   layout checks, what they check and what they do not
