@@ -231,9 +231,9 @@ The clock layer range gives the trunk nets the right global-routing guides,
 but the detailed router still runs parts of some trunks on lower layers away
 from their pins, because it rips trunks up with the other nets of its
 repair workers and routes them again with jogs through M3 where signal wires
-took their tracks. In the release 1.1 run (run record "Release 1.1 run"),
-the trunk stage and the spacing rule brought the partition from 407 such
-shapes to 16 after the detailed route, and its one repair pass to 12; the
-top's detailed route left 4 (372 in release 1.0), and its repair pass 2.
-The trunk rule is therefore not met (run record "Clock trunk stage and
-repair").
+took their tracks. In the release 1.1 run of commit 621fed9 (run record
+"Release 1.1 run"), the trunk stage and the spacing rule brought the
+partition from 407 such shapes to 16 after the detailed route, and its one
+repair pass to 12; the top's detailed route left 4 (372 in release 1.0),
+and its repair pass 2. The trunk rule is therefore not met (run record
+"Clock trunk stage and repair").

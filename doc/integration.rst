@@ -428,7 +428,8 @@ These figures rest on estimates:
   the loss in the partitions' M5 pins may be overstated.
 
 Both levels pass a whole sign-off run and ``signoff run --release`` on the
-release 1.1 run's databases (run record "Release 1.1 run").
+release 1.1 run's databases, built with the flow of commit 621fed9 (run
+record "Release 1.1 run").
 
 .. list-table:: Sign-off status
    :header-rows: 1
