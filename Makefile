@@ -34,8 +34,11 @@ part-report: $(PART)/reports/place.rpt
 $(PART)/logs:
 	mkdir -p $@
 
+# The flow's Makefile makes the netlist and its constraints file by one rule
+# with two independent targets, so a parallel make runs the synthesis twice
+# at once into the same files. Its sub-make therefore runs serially (-j1).
 $(PART)/1_synth.v: $(call rtl_files,$(PART_JSON)) flow/vtx_part/config.mk constraints/vtx_part_func.sdc | $(PART)/logs
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/vtx_part/config.mk) \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/vtx_part/config.mk) \
 	  DESIGN_JSON=$(abspath $(PART_JSON)) WORK_HOME=$(PART_ORFS) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS="$(DONT_USE)" synth 2>&1 | tee $(PART)/logs/1_synth.log
 	cp $(PART_ORFS)/results/asap7/vtx_part/base/1_2_yosys.v $@
@@ -205,7 +208,7 @@ PART_ORFS_RESULTS := $(PART_ORFS)/results/asap7/vtx_part/base
 $(PART)/6_final.gds: $(PART)/6_final.odb | $(PART)/logs
 	mkdir -p $(PART_ORFS_RESULTS)
 	cp $(PART)/6_final.def $(PART_ORFS_RESULTS)/6_final.def
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/vtx_part/config.mk) \
+	$(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/vtx_part/config.mk) \
 	  DESIGN_JSON=$(abspath $(PART_JSON)) WORK_HOME=$(PART_ORFS) \
 	  GDS_ALLOW_EMPTY='fakeregfile.*' do-gds 2>&1 | tee $(PART)/logs/6_gds.log
 	cp $(PART_ORFS_RESULTS)/6_final.gds $@

@@ -22,7 +22,9 @@ VTX_PART_LIB_FF = $(CURDIR)/$(VTX_PART_VIEW_DIR)/vtx_part_FF.lib
 # command line. DFFHQx4 is left out because it has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# Serial (-j1): under a parallel make the flow's two-target synthesis rule
+# would run twice at once into the same files.
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   TOP_SDC=$(TOP_SDC) VTX_PART_LEF=$(VTX_PART_LEF) VTX_PART_LIB="$(VTX_PART_LIB)" \
   VTX_PART_LIB_SS="$(VTX_PART_LIB)" VTX_PART_LIB_FF="$(VTX_PART_LIB_FF)" \
