@@ -98,7 +98,7 @@ check-views: $(TOP_VIEWS)
 # Plant one fault of each kind in a copy of a view and expect the check to
 # fail on it
 VIEW_PLANTS := pin_side pin_layer supply keepout track section
-VIEW_TIMING_PLANTS := arc early
+VIEW_TIMING_PLANTS := arc early tree
 
 check-views-plant: $(TOP_VIEWS)
 	mkdir -p $(TOP_VIEW_CHECKS)

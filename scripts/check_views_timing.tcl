@@ -4,6 +4,9 @@ set corner $::env(VIEW_CORNER)
 set view_dir $::env(TOP_VIEW_DIR)
 set out_dir $::env(TOP_VIEW_CHECKS)
 set plant [expr {[info exists ::env(CHECK_VIEW_PLANT)] ? $::env(CHECK_VIEW_PLANT) : ""}]
+if {$plant ni {"" arc early tree}} {
+  error "unknown plant $plant"
+}
 set shown_ports {cand_valid cand_data[0] cand_data[63] rst_n ring_in ring_update res_valid res_data[0] res_data[63] ring_out scan_out[0]}
 set failures 0
 file mkdir $out_dir
@@ -45,6 +48,159 @@ set port_sdc $view_dir/vtx_top_model.sdc
 set design_view 1
 source $::env(PROJECT_ROOT)/scripts/check_views_ports.tcl
 set design_slacks [port_slacks]
+
+# Clock tree paths of the view against the routed top
+# Each clock's earliest and latest arrival at a register's clock pin or at a
+# partition's clock pin, with the partition view's own clock tree path added
+# there, without derating, must equal the view's min and max clock tree path
+# within half a picosecond at each edge.
+unset_timing_derate
+report_checks -path_delay min_max -group_path_count 1 > /dev/null
+set partition_view $::env(VTX_PART_LIB_$corner)
+set file [open $partition_view r]
+set partition_text [read $file]
+close $file
+set internal [dict create]
+foreach bound {min max} {
+  set pattern [string map [list BOUND $bound] {timing_type : BOUND_clock_tree_path;\s*cell_rise\(\S+\) \{\s*values\("([^"]+)"\);\s*\}\s*cell_fall\(\S+\) \{\s*values\("([^"]+)"\);}]
+  if {[regexp -all $pattern $partition_text] != 1 || ![regexp $pattern $partition_text -> rise fall]} {
+    error "no single $bound clock tree path in $partition_view"
+  }
+  dict set internal $bound rise $rise
+  dict set internal $bound fall $fall
+}
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "vtx_part"} {
+    lappend partition_pins [get_pins [$inst getName]/clk]
+  }
+}
+set routed_trees [dict create]
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set sinks [concat [all_registers -clock_pins -clock $clock] $partition_pins]
+  lassign [lmap time [$clock waveform] {sta::time_sta_ui $time}] rise_time fall_time
+  set edge_times [dict create rise $rise_time fall $fall_time]
+  set counted 0
+  foreach sink $sinks {
+    set inside [expr {[lsearch -exact $partition_pins $sink] >= 0}]
+    foreach vertex [[get_pins $sink] vertices] {
+      foreach edge {rise fall} {
+        foreach bound {min max} {
+          set path [sta::vertex_worst_arrival_path_rf $vertex $edge $bound]
+          if {$path eq "NULL"} {
+            continue
+          }
+          if {![regexp {clk_src (\S+)} [$path tag] -> source_clock]} {
+            error "no clock in the arrival tag at [get_full_name $sink]: [$path tag]"
+          }
+          if {$source_clock ne $clock_name} {
+            continue
+          }
+          set latency [expr {[sta::time_sta_ui [$path arrival]] - [dict get $edge_times $edge]}]
+          if {$inside} {
+            set latency [expr {$latency + [dict get $internal $bound $edge]}]
+          }
+          if {![dict exists $routed_trees $clock_name $edge $bound]
+              || ($bound eq "min" ? $latency < [dict get $routed_trees $clock_name $edge $bound] : $latency > [dict get $routed_trees $clock_name $edge $bound])} {
+            dict set routed_trees $clock_name $edge $bound $latency
+          }
+          incr counted
+        }
+      }
+    }
+  }
+  note "clock $clock_name: $counted sink arrivals read at [llength $sinks] clock pins, [llength $partition_pins] of them partitions'"
+}
+
+# Return the view's clock tree paths by clock port, edge and bound, each as
+# its value and the index of its line
+proc view_trees {lines} {
+  set trees [dict create]
+  set pin ""
+  set bound ""
+  set edge ""
+  set index -1
+  foreach line $lines {
+    incr index
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set bound ""
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set bound ""
+    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> bound]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge]} {
+    } elseif {$bound ne "" && [regexp {^\s*values\("([^"]+)"\);} $line -> value]} {
+      if {[dict exists $trees $pin $edge $bound]} {
+        error "two $bound clock tree paths at $pin ($edge)"
+      }
+      dict set trees $pin $edge $bound [list $value $index]
+    }
+  }
+  return $trees
+}
+
+# Return the clock tree paths that differ from the routed top's
+proc tree_failures {trees} {
+  set failing {}
+  dict for {clock edges} $::routed_trees {
+    dict for {edge bounds} $edges {
+      dict for {bound routed} $bounds {
+        if {![dict exists $trees $clock $edge $bound]} {
+          lappend failing "$clock $edge $bound missing from the view"
+        } elseif {abs([lindex [dict get $trees $clock $edge $bound] 0] - $routed) > 0.5} {
+          lappend failing [format "%s %s %s view %.1f ps, routed %.1f ps" $clock $edge $bound [lindex [dict get $trees $clock $edge $bound] 0] $routed]
+        }
+      }
+    }
+  }
+  return $failing
+}
+
+proc tree_value {trees clock edge bound} {
+  if {[dict exists $trees $clock $edge $bound]} {
+    return [format %.1f [lindex [dict get $trees $clock $edge $bound] 0]]
+  }
+  return none
+}
+
+# Both views carry the same clock tree paths. The late view is read last,
+# and the plant below is made in it.
+foreach tree_lib [list $view_dir/vtx_top_${corner}_early.lib $view_dir/vtx_top_$corner.lib] {
+  set file [open $tree_lib r]
+  set tree_lines [split [read $file] \n]
+  close $file
+  set view_tree_values [view_trees $tree_lines]
+  dict for {clock edges} $routed_trees {
+    dict for {edge bounds} $edges {
+      note [format "clock tree path %s %s in %s: routed %.1f to %.1f ps, view %s to %s ps" $clock $edge \
+        [file tail $tree_lib] [dict get $bounds min] [dict get $bounds max] \
+        [tree_value $view_tree_values $clock $edge min] [tree_value $view_tree_values $clock $edge max]]
+    }
+  }
+  set tree_failing [tree_failures $view_tree_values]
+  verdict [expr {$tree_failing eq "" && [dict size $routed_trees] > 0}] \
+    "[llength $tree_failing] clock tree paths of [file tail $tree_lib] more than 0.5 ps from the routed top's [lrange $tree_failing 0 3]"
+}
+
+# Plant (tree): the max clock tree path of clk 40 ps short at its rise edge,
+# as write_timing_model gives it where it leaves a partition's internal
+# latency out. The plant must add exactly that one failing clock tree path.
+if {$plant eq "tree"} {
+  if {![dict exists $view_tree_values clk rise max]} {
+    error "no max clock tree path of clk in $tree_lib"
+  }
+  lassign [dict get $view_tree_values clk rise max] value index
+  set planted_line [string map [list "\"$value\"" "\"[format %.5f [expr {$value - 40.0}]]\""] [lindex $tree_lines $index]]
+  set planted_failing [tree_failures [view_trees [lreplace $tree_lines $index $index $planted_line]]]
+  set added [lmap entry $planted_failing {expr {$entry in $tree_failing ? [continue] : $entry}}]
+  puts "check_views: plant tree adds [llength $added] failing clock tree paths $added"
+  if {[llength $added] == 1 && [string match "clk rise max *" [lindex $added 0]]} {
+    puts "check_views: plant tree caught"
+  } else {
+    puts "check_views: plant tree missed"
+  }
+}
+
 
 # Write a wrapper that holds the view, with the top's ports
 set directions [dict create]
@@ -184,7 +340,7 @@ verdict [expr {$failing eq "" && [dict size $worst] > 0}] \
 # res_valid 40 ps smaller in the late view (arc), so that its setup check
 # turns optimistic, or 40 ps larger in the early view (early), so that its
 # hold check does. The plant must add exactly that one failing check.
-if {$plant ne ""} {
+if {$plant in {arc early}} {
   if {$plant eq "arc"} {
     set plant_source $view_lib
     set plant_shift -40.0

@@ -31,6 +31,51 @@ puts "views: wrote $view_file"
 source $::env(PROJECT_ROOT)/flow/scripts/view_arrivals.tcl
 set shifts [output_arrival_spreads]
 
+# Return the clock tree latency of each clock at its port, from the port to
+# the earliest and the latest clock pin, with the internal clock latency of
+# the hardened partitions' views counted in, in ps: clock, then edge (rise or
+# fall), then min or max. Every section of the report must parse.
+proc clock_tree_latencies {clocks} {
+  set latencies [dict create]
+  foreach clock $clocks {
+    tee -quiet -variable report [list report_clock_latency -clock [get_clocks $clock] -include_internal_latency -digits 5]
+    set edge ""
+    foreach line [split $report \n] {
+      if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+        set edge [expr {$from eq $to ? $from : ""}]
+        if {$edge eq ""} {
+          error "views: clock $clock has an inverting tree ($from -> $to), which the views do not model"
+        }
+      } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> low high]} {
+        if {$edge eq "" || [dict exists $latencies $clock $edge]} {
+          error "views: unexpected latency line for clock $clock: $line"
+        }
+        dict set latencies $clock $edge [dict create min $low max $high]
+      }
+    }
+    foreach edge {rise fall} {
+      if {![dict exists $latencies $clock $edge]} {
+        error "views: no $edge latency in the clock latency report of $clock:\n$report"
+      }
+    }
+  }
+  return $latencies
+}
+
+# Measure each clock's tree latency at its port, without derating, with the
+# partitions' internal clock latency counted in. The view's clock tree paths
+# take these values: write_timing_model leaves the internal latency out of
+# a clock tree path whose clock pin is a partition's (at FF the max of clk
+# came out below its min, and at SS the min of clk's falling edge 156 ps
+# short).
+set clock_ports [dict create]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] [get_name $clock]
+  }
+}
+set tree_latencies [clock_tree_latencies [lsort -unique [dict values $clock_ports]]]
+
 # Read the view's constrained inputs and their clocks
 set channel [open $view_file]
 set lines [split [read $channel] \n]
@@ -155,6 +200,8 @@ set kind ""
 set table ""
 set constraints 0
 set moved 0
+set tree_changes {}
+set tree_pins [dict create]
 foreach line $lines {
   set early_line $line
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -165,6 +212,8 @@ foreach line $lines {
     set kind $check
   } elseif {[regexp {timing_type : rising_edge;} $line]} {
     set kind clocked
+  } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line -> bound]} {
+    set kind tree_$bound
   } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
     set table $edge
   } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
@@ -182,6 +231,18 @@ foreach line $lines {
     }
     set early_line [shift_values $line [expr {-[dict get $shifts $pin $edge]}]]
     incr moved
+  } elseif {[regexp {^(\s*values\(")([^"]+)("\);.*)$} $line -> head value tail] && $kind in {tree_min tree_max}} {
+    set bound [string range $kind 5 end]
+    set edge [string map {cell_ ""} $table]
+    if {![dict exists $clock_ports $pin] || $edge ni {rise fall}} {
+      error "views: clock tree path at $pin ($table) has no measured clock latency"
+    }
+    set clock [dict get $clock_ports $pin]
+    set measured [dict get $tree_latencies $clock $edge $bound]
+    lappend tree_changes [format "%s %s %s %.1f to %.1f" $pin $edge $bound $value $measured]
+    dict set tree_pins $pin 1
+    set line $head[format %.5f $measured]$tail
+    set early_line $line
   } elseif {[regexp {^(\s*library\s*\()vtx_top_([A-Z]+)(\).*)$} $line -> head name tail]} {
     set early_line ${head}vtx_top_${name}_early$tail
   }
@@ -206,6 +267,10 @@ if {$constraints == 0 || $constraints != $measured_losses || $moved == 0 || $mov
   file delete $view_file
   error "views: $constraints constraint tables for $measured_losses measured losses, $moved clock-to-output tables for $measured_shifts early arrivals, in $view_file"
 }
+if {[lsort [dict keys $tree_pins]] ne [lsort [dict keys $clock_ports]] || [llength $tree_changes] != 4 * [dict size $clock_ports]} {
+  file delete $view_file
+  error "views: [llength $tree_changes] clock tree path tables on [dict keys $tree_pins], for clock ports [dict keys $clock_ports], in $view_file"
+}
 foreach {file_name file_lines} [list $view_file $late_lines $early_file $early_lines] {
   set channel [open $file_name w]
   puts -nonewline $channel [join $file_lines \n]
@@ -217,5 +282,6 @@ set loss_values [lsort -real [concat {*}[lmap checks [dict values $losses] {conc
 set shift_values [lsort -real [concat {*}[lmap edges [dict values $shifts] {dict values $edges}]]]
 puts [format "views: %d constraint tables corrected for the block's derating and the driving cell, %+.1f to %+.1f ps" \
   $constraints [lindex $loss_values 0] [lindex $loss_values end]]
+puts "views: clock tree paths from the clock latency report, partitions' internal latency counted in: [join $tree_changes {; }]"
 puts [format "views: %d clock-to-output tables moved to the early arrival in the early view, by %.1f to %.1f ps" \
   $moved [lindex $shift_values 0] [lindex $shift_values end]]
