@@ -198,6 +198,17 @@ top is placed and routed on these views. CI places the top on the same views
 of the placed partition, written with a trial clock tree, in
 ``build/vtx_part/placed``.
 
+The top's views (``make top-handoff``) are written the same way, a corner a
+session, with an early view beside each for hold. Their clock tree paths
+are rewritten from the clock latency with the partitions' internal latency
+counted in, because ``write_timing_model`` writes a partition clock pin's
+network latency without it (release note, After the release run).
+
+The flow calls the stock flow's Makefile in a serial sub-make (``-j1``):
+its synthesis rule has two independent targets, the netlist and its
+constraints file, and a parallel make runs it twice at once into the same
+files.
+
 Manufacturability rules
 -----------------------
 

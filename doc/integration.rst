@@ -118,7 +118,9 @@ the block's clock pin.
      - release 1.1 run
 
 The timing views carry the tree as a minimum and a maximum clock tree path on
-the clock pins, without derating:
+the clock pins, without derating, from the clock pin to the earliest and the
+latest register clock pin, with the partitions' own clock tree counted in
+where a partition's clock pin is the earliest or the latest:
 
 .. list-table:: Clock tree paths in the timing views, rise, in ps
    :header-rows: 1
@@ -131,7 +133,7 @@ the clock pins, without derating:
    * - ``clk``
      - 417.6 to 538.8
      - 322.6 to 402.1
-     - 270.2 (minimum), 197.0 (maximum)
+     - 270.2 to 329.0
      - ``make top-handoff``, release 1.1 run's top
    * - ``ring_clk``
      - 474.0 to 510.3
@@ -139,9 +141,11 @@ the clock pins, without derating:
      - 269.0 to 299.2
      - ``make top-handoff``, release 1.1 run's top
 
-The FF view's maximum on ``clk`` lies below its minimum, which no view
-check reads; the cause was not found, so read the FF tree of ``clk`` from
-the SPEF or the insertion delay above rather than from that attribute.
+The falling edge reads 441.8 to 554.8 ps (SS), 340.9 to 423.7 ps (TT) and
+285.3 to 353.4 ps (FF) on ``clk``. ``make check-views`` compares each of
+these paths with the routed top's arrivals plus the partition view's own
+tree, and they agree within 0.5 ps at every corner (release 1.1 run's top,
+views of commit ``838630a``).
 
 Port budgets
 ------------
@@ -380,12 +384,16 @@ the block lies inside an obstruction or a pin of its layer. The timing check
 times each corner's pair of views in a wrapper and the routed top on its
 SPEF, with the same clocks, derating and port environment and with every
 port timed from or to its clock edge, and fails where a view reads more than
-5 ps more slack than the routed top. ``make check-views-plant`` plants one
+5 ps more slack than the routed top. It also fails where a clock tree path of
+either view differs by more than 0.5 ps from the routed top's earliest or
+latest arrival at a register's or a partition's clock pin, the partition
+view's own tree added at a partition. ``make check-views-plant`` plants one
 fault of each kind in a copy of a view (a pin moved to the other edge, a pin
 on another layer, the supply pins on M8, the keep-out open on M3, an
 obstruction over a reserved track, no obstructions, clock-to-output delays
-40 ps short in the main view, and 40 ps long in the early view) and passes
-only if the check catches each.
+40 ps short in the main view, 40 ps long in the early view, and the maximum
+clock tree path of ``clk`` 40 ps short) and passes only if the check
+catches each.
 
 .. list-table:: View checks of the released top
    :header-rows: 1
@@ -405,8 +413,12 @@ only if the check catches each.
    * - timing, FF
      - passes: setup +0.1 to +1.5 ps, hold -1.5 to +0.0 ps
      - ``make check-views``
+   * - clock tree paths
+     - equal to the routed top's within 0.5 ps at SS, TT and FF, in the
+       late and the early views
+     - ``make check-views``
    * - plants
-     - all eight caught
+     - all nine caught
      - ``make check-views-plant``
 
 These figures come from the views of the release 1.1 run's routed top
@@ -462,8 +474,7 @@ record "Release 1.1 run").
      - release 1.1 run
    * - hand-off views
      - the abstract and the timing views pass their checks at SS, TT and
-       FF; the FF view's maximum clock tree path on ``clk`` is below its
-       minimum (Clocks)
+       FF, clock tree paths included (Clocks)
      - ``make check-views``
 
 The block is not signed off while the clock trunk rule fails.

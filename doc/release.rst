@@ -10,7 +10,9 @@ around the ``vtx_top`` spine, routed to GDS on ASAP7 at 1.12 GHz, handed off
 as the views that ``make handoff`` collects, with the rule scripts and the
 integration guide. It replaces release 1.0. Its top timing views replace
 release 1.0's, which were up to 47.1 ps (setup) and 54.6 ps (hold)
-optimistic at SS.
+optimistic at SS. The top timing views are those that the view script of
+commit ``838630a`` wrote from the release run's final top database, with
+the clock tree paths corrected (After the release run).
 
 Release run
 ~~~~~~~~~~~
@@ -65,6 +67,37 @@ the top's abstract and its timing views at SS, TT and FF (view minus routed
 top: setup +0.1 to +1.5 ps, hold -1.5 to +0.1 ps); ``make check-views-plant``
 catches all eight planted faults.
 
+After the release run
+~~~~~~~~~~~~~~~~~~~~~
+
+Two changes followed the release run. Neither changes a database of the
+run.
+
+* ``make ci`` failed once on a clean clone: the flow's Makefile makes the
+  netlist and its constraints file by one rule with two independent
+  targets, so under ``make ci``'s parallel jobs it ran the synthesis twice
+  at once into the same files, and the netlist no longer parsed. The flow's
+  sub-makes now run serially (commit ``5040a6e``). A serial ``make``, as
+  in the release run, runs that rule once: the release run's synthesis logs
+  hold one session at each level, and the next ``make ci`` wrote the same
+  partition netlist as the release run, byte for byte.
+* The top timing views' clock tree paths were wrong where a partition's
+  clock pin gives the earliest or the latest arrival: ``write_timing_model``
+  writes that pin's network latency without the partition's internal clock
+  latency. At FF the maximum on ``clk`` read 197.0 ps (rise) against a true
+  329.0 ps, below the minimum of 270.2 ps; at SS the minimum of ``clk``'s
+  falling edge read 286.0 ps against 441.8 ps. The view script now writes
+  each clock tree path from the clock latency with the internal latency
+  counted in (commit ``838630a``), ``make handoff`` wrote the three
+  corners' views again from the release run's final top database, and
+  ``make check-views`` compares each clock tree path with the routed top's
+  arrivals plus the partition view's own tree, within 0.5 ps. On the
+  rewritten views it passes at SS, TT and FF, with the port figures
+  unchanged (setup +0.1 to +1.5 ps, hold -1.5 to +0.1 ps); on the release
+  run's first views it failed at SS and FF. ``make check-views-plant`` now
+  plants nine faults, among them a maximum clock tree path 40 ps short, and
+  catches all nine (run record "Release 1.1 run", Timing views rewritten).
+
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -86,6 +119,8 @@ Changes since release 1.0
   centre.
 * Top ECO stages: a route that stops on DRT-1231 runs again in a new
   session, and a route that leaves any violation stops the stage.
+* Top timing views: clock tree paths with the partitions' internal clock
+  latency, and a view check of them.
 
 Signed off and open
 ~~~~~~~~~~~~~~~~~~~
@@ -103,10 +138,6 @@ nets, so it is not in the flow.
 
 Also open or estimated:
 
-* The FF timing view's maximum clock tree path on ``clk`` is 197.0 ps,
-  below its minimum of 270.2 ps (SS and TT read 417.6 to 538.8 ps and
-  322.6 to 402.1 ps). The view check, which times the ports, passes at FF;
-  the cause was not found.
 * Every path into or out of an SRAM bank (the banks' timing model is
   typical only), power (activity from a run without cell delays) and the
   top's static drop (each partition fed at one point) are estimates.

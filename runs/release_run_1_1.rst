@@ -190,7 +190,63 @@ check-views-plant`` (all eight plants caught), ``make port-slack``, and
   SIGNOFF PASS vtx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS vtx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The FF timing view's maximum clock tree path on ``clk`` reads 197.0 ps,
+The FF timing view's maximum clock tree path on ``clk`` read 197.0 ps,
 below its minimum of 270.2 ps, while the SS and TT views read 417.6 to
-538.8 ps and 322.6 to 402.1 ps. No check reads that attribute, and its
-cause was not found.
+538.8 ps and 322.6 to 402.1 ps. No check read that attribute then; the
+next section gives its cause and the views that replace these.
+
+Timing views rewritten
+----------------------
+
+In a scratch session on the release run's final top database at FF, with
+the views' constraints and no derating, ``report_clock_latency -clock clk``
+gives a minimum of 182.3 ps at ``part[2].u_part/clk`` and a maximum of
+328.0 ps at a top flip-flop. With ``-include_internal_latency`` it gives::
+
+  270.20         network latency u_collector.taken_data[0][184]$_DFF_P_/CLK
+          196.98 network latency part[0].u_part/clk
+    0.00  132.06 internal clock latency
+  ---------------
+  270.20  329.04 latency
+
+The view's max_clock_tree_path is the 196.98 ps line alone:
+``write_timing_model`` picks the latest clock pin with the partition's
+internal latency (its view's own clock tree path) counted in, but writes the
+network latency without it. The same happens at SS on the minimum of
+``clk``'s falling edge, where a partition's clock pin is the earliest
+(286.0 ps written, 441.8 ps with the internal latency). Where a top
+flip-flop is the earliest or the latest, the written value is right.
+
+The view script now rewrites each clock tree path with the clock latency
+report's totals (commit 838630a). In the same clone, ``make handoff``
+wrote the three corners' views again (the other views and the partition's
+are unchanged), and the view check gained a check of the clock tree paths
+against the routed top's arrivals at every register's and partition's
+clock pin, the partition view's tree added at a partition. Its lines at
+FF::
+
+  check_views: note  clock tree path clk rise in vtx_top_FF.lib: routed 270.2 to 329.0 ps, view 270.2 to 329.0 ps
+  check_views: note  clock tree path clk fall in vtx_top_FF.lib: routed 285.3 to 353.4 ps, view 285.3 to 353.4 ps
+  check_views: note  clock tree path ring_clk rise in vtx_top_FF.lib: routed 269.0 to 299.2 ps, view 269.0 to 299.2 ps
+  check_views: note  clock tree path ring_clk fall in vtx_top_FF.lib: routed 273.1 to 309.0 ps, view 273.1 to 309.0 ps
+  check_views: ok    0 clock tree paths of vtx_top_FF.lib more than 0.5 ps from the routed top's
+
+======================== ================== ================== ==================
+View, ``clk``, rise      SS                 TT                 FF
+======================== ================== ================== ==================
+first views              417.6 to 538.8 ps  322.6 to 402.1 ps  270.2 to 197.0 ps
+rewritten views          417.6 to 538.8 ps  322.6 to 402.1 ps  270.2 to 329.0 ps
+routed top               417.6 to 538.8 ps  322.6 to 402.1 ps  270.2 to 329.0 ps
+======================== ================== ================== ==================
+
+The falling edge of ``clk`` reads 441.8 to 554.8 ps (SS; first view 286.0
+to 554.8), 340.9 to 423.7 ps (TT) and 285.3 to 353.4 ps (FF; first view
+285.3 to 216.3); ``ring_clk`` has no partition pin, and its paths did not
+change. The new check, run in a scratch folder on the first late views,
+failed at SS (1 path) and FF (2 paths) and passed at TT; ``make
+check-views`` passes the rewritten views at SS, TT and FF, with the port figures unchanged (setup +0.1 to +1.5 ps, hold -1.5
+to +0.1 ps). ``make check-views-plant`` plants the maximum clock tree path
+of ``clk`` 40 ps short as a ninth fault and catches all nine::
+
+  check_views: plant tree adds 1 failing clock tree paths {clk rise max view 498.8 ps, routed 538.8 ps}
+  check_views: plant tree caught

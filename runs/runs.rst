@@ -231,6 +231,18 @@ gives them was not reached.
      - 0 judged
      - 12 trunk shapes below M4 (part), 2 below M6 (top)
      - release 1.1 run
+   * - top views rewritten (``make handoff``, ``make check-views``, 838630a)
+     - vtx_top
+     - timing views of the release 1.1 run's final top, clock tree paths
+       with the partitions' internal latency
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clock tree paths within 0.5 ps of the routed top's; 9 of 9 plants
+       caught
+     - release 1.1 run, Timing views rewritten
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL

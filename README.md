@@ -82,10 +82,12 @@ where signal wires took their tracks, and one repair pass a level does not
 bring them all back (run record "Clock trunk stage and repair"). The
 hand-off check (`make check-views`) passes the top's LEF abstract and its
 timing views at SS, TT and FF, which read within 1.5 ps of the routed top at
-every port, and `make check-views-plant` catches all eight planted faults.
-The FF view's maximum clock tree path on `clk` reads 197.0 ps, below its
-minimum of 270.2 ps, which no check reads; it is listed, not explained
-(integration guide, Clocks).
+every port, and whose clock tree paths equal the routed top's within
+0.5 ps, and `make check-views-plant` catches all nine planted faults. The
+views were written again after the release run, because
+`write_timing_model` left the partitions' internal clock latency out of the
+clock tree paths (FF maximum on `clk` 197.0 ps against 329.0 ps; release
+note, After the release run).
 
 ## Using the repository
 
