@@ -322,6 +322,87 @@ setup and hold, ECO report   before the ECO's route:          before the route t
                              (func) and +20.0 ps (shift)      (func) and +20.0 ps (shift)
 ============================ ================================ ================================
 
+Closing pass at the top
+-----------------------
+
+The short that stopped the fixed-wiring route at the top comes from the
+trunk stage itself. Each later pass of the stage routes a few trunks again
+while the others are held as special wires, and the top's pass 7 (one trunk
+routed) ended with it in its own report, ``trunk_7_drc.rpt`` of the release
+1.1 run::
+
+  violation type: Short
+          srcs: net:core_clock_root_clk net:register_clock_delay0_clk
+          bbox = (7.0060, 141.9520) - (7.1000, 141.9840) on Layer M6
+
+The two nets meet at the cell ``register_clock_delay0`` (input and output),
+and both ran an M6 segment along y = 141.952 to 141.984 um over it. The
+stage does not stop on a pass's violations. With the trunks released, the
+flow's detailed route repairs the short by moving one of the two nets,
+which is how ``register_clock_delay0_clk`` came to leave its trunk layers in
+the release run; with the trunks fixed, the router cannot move either and
+does not report it. The partition's six passes ended with empty reports.
+
+``trials/trunk_closing_pass.tcl`` (not part of the flow) adds one pass after
+the stage: it releases every trunk with its wire and global-route guides,
+sets every other signal net aside and closes the lower layers except within
+the stage's margin of the trunks' pins, as the stage's passes do, and
+routes all trunks together at 6 threads. It stops on any violation between
+nets left by the route, or on any trunk shape below the trunk layers outside
+its pins' routing cells. On the release run's top trunk-stage database, in
+a build folder of its own::
+
+  closing pass: 104 trunks, 0 of them with 0 shapes on M2 M3 M4 M5 outside their pins' routing cells
+  trunk route: detailed route took 1111 s
+  closing pass: 3 violations between a trunk and the closing obstructions only, not counted
+  closing pass: 8 of 104 trunk nets routed differently: net2269 u_dealer.term_clk port_buffer_ring_clk_out clknet_3_1_0_core_clk_regs {clknet_0_u_dealer.column\[0\].data_clk} core_clock_root_clk gate_clock_column0_clk register_clock_delay0_clk
+  closing pass: 0 violations left, 0 trunks with 0 shapes on M2 M3 M4 M5 outside their pins' routing cells
+
+The route began with 9 violations (on M6 the short above and one spacing
+violation, whose parties the report of that iteration does not give, the
+rest on M2 and M5) and ended with 3, each between one trunk and the closing
+obstructions, at the places of three that the stage's first pass left;
+they go with the obstructions. The two nets of
+the short now run apart: ``core_clock_root_clk`` ends its M6 segment at
+x = 7.132 um and ``register_clock_delay0_clk`` runs on M6 at y = 142.208 um.
+The first run of the script stopped on those 3 obstruction violations,
+which it then counted apart; the second run, with the same figures, wrote
+the database. It took 18.5 minutes.
+
+``trials/fixed_trunks.tcl`` then routed the top on the closing pass's
+database, with the trunks fixed, at 6 threads::
+
+  fixed trunks: 104 trunk nets encoded as FIXED, same geometry (9984 points, 3274 vias, 1158 patches)
+  fixed trunks: detailed route took 789 s at 6 threads
+  fixed trunks: after the route, 0 of 104 trunk nets differ from the trunk stage; wire types FIXED
+  rule_check: ok    0 trunk shapes below M6 away from the pins, 3338 on M6-M7, 7144 pin access near a pin's global-routing cell
+
+The violations per iteration were 3081, 294, 168, 2 and 0.
+
+The flow's later top stages then ran on that route in the same folder
+(``make top-gds`` at 6 threads, the stages before the route kept):
+
+====================== ============================================================
+Top stage              Result
+====================== ============================================================
+ECO                    first session stopped on DRT-1231 at the same pin as in the
+                       release run (``u_dealer.column[3].data_q[21]`` D); second
+                       session clean (3585, 268, 214, 5, 1, 1 and 0 violations);
+                       2,315 new or resized cells; setup +113.0 ps, hold +16.1 ps
+                       in its report (release run: +113.5 ps, +16.3 ps)
+hold ECO at FF         54 new or resized cells, 107 nets routed again, clean in one
+                       session (153, 7, 8 and 0 violations); hold +19.3 ps in its
+                       report (release run: +18.3 ps)
+trunk repair           no trunk leaves its pins' cells, so the pass routes nothing
+final, GDS             0 trunk shapes below M6
+====================== ============================================================
+
+The trunk count was 0 after every stage, and the rule check passes on the
+final database::
+
+  rule_check: ok    0 trunk shapes below M6 away from the pins, 3338 on M6-M7, 7144 pin access near a pin's global-routing cell
+  rule_check: PASS build/vtx_top/results/asap7/vtx_top/base/6_final.odb
+
 Runs
 ----
 

@@ -18,8 +18,10 @@
 #   LEVEL=vtx_part openroad -no_init -exit trials/trunk_closing_pass.tcl
 #   (in the top's stage environment) LEVEL=vtx_top openroad ... trials/trunk_closing_pass.tcl
 #
-# The script stops if the route leaves a violation, or a trunk shape on a
-# lower layer outside its pins' routing cells.
+# The script stops if the route leaves a violation between nets, or a trunk
+# shape on a lower layer outside its pins' routing cells. Violations between
+# one trunk and the pass's own obstructions of the lower layers are counted
+# apart, since the obstructions are taken off after the pass.
 
 set threads [expr {[info exists ::env(TRIAL_THREADS)] ? $::env(TRIAL_THREADS) : 6}]
 if {$::env(LEVEL) eq "vtx_top"} {
@@ -79,7 +81,25 @@ route_trunks $block $trunks $report
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-set violations [violation_count $report]
+# Sort the violations: those between nets are real, while those between one
+# net and the closing obstructions only are not, since the obstructions go
+# with the pass
+set channel [open $report]
+set report_text [read $channel]
+close $channel
+set violations 0
+set against_obstructions 0
+foreach {whole sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report_text] {
+  if {[regexp -all {net:} $sources] >= 2 || ![regexp {obstruction:} $sources]} {
+    incr violations
+  } else {
+    incr against_obstructions
+  }
+}
+if {$violations + $against_obstructions != [violation_count $report]} {
+  error "closing pass: [violation_count $report] violations in $report, [expr {$violations + $against_obstructions}] sorted"
+}
+puts "closing pass: $against_obstructions violations between a trunk and the closing obstructions only, not counted"
 
 # Report what the pass changed
 set changed {}
