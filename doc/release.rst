@@ -146,7 +146,9 @@ Also open or estimated:
   equivalent under the partition's input rules by ``formal/``, not killed
   by a test.
 * The DRC deck samples windows of the die (36 of 156 in the partition, 302
-  of 1,508 at the top), and ASAP7 has no LVS deck, so LVS traces metal to
+  of 1,508 at the top); a second draw of as many windows (``signoff run
+  --only drc --seed 2`` on the release run's databases) also has no judged
+  violation at either level, and ASAP7 has no LVS deck, so LVS traces metal to
   the cells' pins.
 * The top's ECO route stopped once on DRT-1231 at a pin whose access point
   the routed database holds; the cause was not found, and the stage's new

@@ -195,6 +195,26 @@ below its minimum of 270.2 ps, while the SS and TT views read 417.6 to
 538.8 ps and 322.6 to 402.1 ps. No check read that attribute then; the
 next section gives its cause and the views that replace these.
 
+Second draw of the DRC windows
+------------------------------
+
+The sign-off DRC runs its deck on a sample of windows of the die. On the
+release run's final databases, ``signoff run ... --only drc --seed 2``, each
+level with its own output folder at 4 cores, drew as many windows again::
+
+  PASS  drc          3 of 3 items passed, 319 s
+          note: the deck ran on 36 of the die's 156 windows; --seed draws others
+          note: 17378 markers lie in 12 rules that stock blocks break too, and are not judged
+  PASS  drc          3 of 3 items passed, 3007 s
+          note: the deck ran on 302 of the die's 1508 windows; --seed draws others
+          note: 340614 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The first line pair is the partition's, the second the top's. The stock
+rules' marker counts differ from the first draw's (18,453 and 352,879), so
+the windows are at least in part other ones; the report does not list
+them, and how far the two draws overlap was not measured. Neither draw
+holds a judged violation.
+
 Timing views rewritten
 ----------------------
 

@@ -231,6 +231,16 @@ gives them was not reached.
      - 0 judged
      - 12 trunk shapes below M4 (part), 2 below M6 (top)
      - release 1.1 run
+   * - second DRC draw (``signoff run --only drc --seed 2``)
+     - both
+     - final databases of the release 1.1 run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged (36 and 302 other windows drawn)
+     - not run
+     - release 1.1 run, Second draw of the DRC windows
    * - top views rewritten (``make handoff``, ``make check-views``, 838630a)
      - vtx_top
      - timing views of the release 1.1 run's final top, clock tree paths

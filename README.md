@@ -64,7 +64,7 @@ estimates.
 | SLVT | at most 32% of cells per level | partition 11.0%, top 4.2% | `scripts/layout_figures.tcl` |
 | clock slew | at most 60 ps | partition 29.1 ps, top 25.0 ps (TT) | `signoff` clocks |
 | static IR drop | 0.6% partition, 2.4% top | partition 0.45% (VDD), 0.49% (VSS); top 1.86% (VDD), 1.57% (VSS) | `signoff` ir |
-| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
+| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508), and 0 in a second draw of as many windows (`--seed 2`, release 1.1 run's databases); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
 | manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 12 shapes below M4 in the partition and 2 below M6 at the top | `scripts/rule_check.sh` |
 | coverage | 90% of lines and branches | partition 100% and 99.2%, top 100% and 100% | `signoff` coverage |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 15 of 20, top 30 of 30 and 18 of 20 with the RTL-only shift-mode bench run (17 of 20 by the design's own bench); every other survivor is caught by a later run or proved equivalent in `formal/` | `signoff` mutants, `formal/run.sh` |
