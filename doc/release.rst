@@ -134,7 +134,10 @@ of its repair workers and routes them again below the trunk layers, and one
 repair pass a level repairs only one trunk (run record "Clock trunk stage
 and repair"). A fixed-wiring trial outside the flow kept every trunk on its
 layers at both levels; the top's result has one short between two trunk
-nets, so it is not in the flow.
+nets, left by a later pass of the trunk stage. A closing pass of the trunk
+stage, tried on the top after the release run, repairs it: the trial's top
+then passed the rule check and a whole sign-off run. Neither change is in
+the flow, since no ``make signoff`` with them has finished.
 
 Also open or estimated:
 

@@ -403,6 +403,52 @@ final database::
   rule_check: ok    0 trunk shapes below M6 away from the pins, 3338 on M6-M7, 7144 pin access near a pin's global-routing cell
   rule_check: PASS build/vtx_top/results/asap7/vtx_top/base/6_final.odb
 
+A whole ``signoff run signoff/vtx_top.toml`` on the trial's final top (12
+cores, its own output folder) passed 28 checks, routing and DRC among them::
+
+  PASS  routing      6 of 6 items passed, 421 s
+  PASS  drc          3 of 3 items passed, 1994 s
+          note: the deck ran on 302 of the die's 1508 windows; --seed draws others
+  SIGNOFF FAIL vtx_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Its setup slack was +78.7 ps and its hold slack +17.8 ps (release run:
++74.3 ps and +16.7 ps). The two failures come from the trial's folder, not
+from its layout: the trial's folder held no sign-off run of the partition,
+so the levels check read the latest run of ``vtx_part`` that it found,
+which was the DRC-only run of the second DRC draw (``fail vtx_part:
+.../seed2_part/report.json says PARTIAL``), and without the partition's
+power the top's power read 6.6 mW against the recorded 452.1 mW (``fail
+power_mw``). The release run's whole sign-off report of the same partition
+(same GDS and RTL) was then put under the trial's ``build/signoff``, the
+second draw's output folders were moved out of the folder beside the run's
+own, and the top's whole run repeated at 7 cores::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 2514 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS vtx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+============================ ================================ ================================
+Top                          flow's route (release run)       closing pass and fixed trunks
+                                                              (trial)
+============================ ================================ ================================
+trunk shapes below M6        4 after the route, 2 after the   0 after every stage
+                             repair, in the final database
+route violations by          3196, 292, 178, 2, 0             3081, 294, 168, 2, 0
+iteration
+rule check                   fails (trunk shapes)             passes
+whole sign-off run           SIGNOFF PASS, 29 checks          SIGNOFF PASS, 30 checks (levels
+                                                              and record included)
+setup (SS), hold (FF)        +74.3 ps, +16.7 ps               +78.7 ps, +17.8 ps
+============================ ================================ ================================
+
+With the partition's fixed-wiring trial above (rule check and whole
+sign-off run passing), the two changes together leave no trunk shape at
+either level: a closing pass at the end of the trunk stage and the trunks'
+wires encoded as FIXED for the detailed route. Neither is in the flow of
+the release; the trials ran on the release run's trunk-stage databases, in
+folders of their own, and no ``make signoff`` with them has finished.
+
 Runs
 ----
 

@@ -33,8 +33,13 @@ A fixed-wiring trial, which is not in the flow, routed the other nets
 around trunks held as FIXED wires (run record "Clock trunk stage and
 repair"). The partition then kept every trunk on its layers: the route
 ended with no violation, and the whole rule check and a whole sign-off run
-passed. The top kept every trunk on its layers too, but one short between
-two trunk nets, left by the trunk stage, fails the routing check.
+passed. At the top one short between two trunk nets, left by a later pass
+of the trunk stage, failed the routing check. A second trial adds a closing
+pass to the top's trunk stage, which routes every trunk together once more
+and repairs that short; with it, the top's fixed-wiring route and the
+flow's later stages left 0 trunk shapes, and the rule check and a whole
+sign-off run (SIGNOFF PASS, 30 checks) passed on the trial's top. No `make
+signoff` with either change has finished, so neither is in the flow.
 
 ## Targets and results
 
@@ -101,7 +106,7 @@ note, After the release run).
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
-| `trials/fixed_trunks.tcl` | the fixed-wiring trial of the clock trunks, which is not part of the flow (run record "Clock trunk stage and repair") |
+| `trials/fixed_trunks.tcl`, `trials/trunk_closing_pass.tcl` | the fixed-wiring trial of the clock trunks and the closing pass of the trunk stage, which are not part of the flow (run record "Clock trunk stage and repair") |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
