@@ -221,17 +221,6 @@ gives them was not reached.
      - 0 trunk shapes below M6; routing check fails on one M6 short
        between two trunk nets
      - trunk stage
-   * - closing pass and fixed trunks on the release run's top trunk stage
-       (trial scripts, not in the flow)
-     - vtx_top
-     - GDS (``make top-gds`` after the trial's route), whole sign-off PASS
-     - +78.7
-     - 0
-     - +17.8
-     - 0
-     - 0 judged (302 of 1,508 windows)
-     - 0 trunk shapes below M6, rule check PASS
-     - trunk stage, Closing pass at the top
    * - release 1.1 run (``make signoff`` in five parts, 1b670a7 to 621fed9)
      - both
      - GDS, whole sign-off of both levels PASS, ``--release``, own checks
@@ -264,6 +253,17 @@ gives them was not reached.
      - clock tree paths within 0.5 ps of the routed top's; 9 of 9 plants
        caught
      - release 1.1 run, Timing views rewritten
+   * - closing pass and fixed trunks on the release run's top trunk stage
+       (trial scripts, not in the flow)
+     - vtx_top
+     - GDS (``make top-gds`` after the trial's route), whole sign-off PASS
+     - +78.7
+     - 0
+     - +17.8
+     - 0
+     - 0 judged (302 of 1,508 windows)
+     - 0 trunk shapes below M6, rule check PASS
+     - trunk stage, Closing pass at the top
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL
