@@ -84,7 +84,8 @@ Case                                            Outcome
 beat with ``cand_last`` that is also the 28th    ends the frame, ``long`` not
                                                 set
 beat with ``cand_last`` that is also the first   one-beat frame
-beat while ``rst_n`` is low                     not seen, and sets no flag
+beat while ``rst_n`` is low, or in the cycle   not seen, and sets no flag
+in which it rises
 beat in the first cycle after ``rst_n`` rises   the block is not ready, so
                                                 the frame is discarded
                                                 (``unready``)
@@ -108,9 +109,10 @@ Commands in one cycle           Outcome
 ``ring_capture``                load bits [77:7] from the shadow and [6:0]
                                 from the status
 ``ring_capture``, ``ring_shift`` capture, no shift
-``ring_update``                 shadow takes bits [77:7]; a transfer
-                                starts, or ``pending`` is set if one is in
-                                flight
+``ring_update``                 shadow takes bits [77:7] and ``pending``
+                                is set; the transfer starts from the
+                                shadow at the next edge, or once the
+                                transfer in flight has ended
 ``ring_update`` with either     the shadow takes the contents before the
                                 edge; capture or shift acts as alone
 ``ring_update`` while pending   the shadow takes the new contents; one

@@ -132,7 +132,7 @@ z1 z1 + rsq. Only Z inside the window matters, so Z enters the product as 11
 bits and Y as 19. When 4 a1 + Z Y is negative, the distance root takes 0 as
 its radicand, so D is 0. Inside the z window this can happen only for an a1
 that is not z1 z1 + rsq. The scale 854 / 2^12 stands for 1 / (2 c), with
-c = 2.398339664 z units per time LSB. Its relative error is 8.2e-5, which is
+c = 2.398339664 z units per time LSB. Its relative error is 8.9e-5, which is
 at most 0.011 time LSB inside the window.
 
 Digit recurrences

@@ -112,9 +112,9 @@ decide every input pattern, legal or not.
 6. The first frame dealt after a ring transfer has been applied carries the
    ``config`` flag.
 
-A core reset ends any open frame, clears the pending ``early`` and
-``unready`` flags and the reference for rule 3, and returns the round-robin
-pointer to partition 0. Frames that start before the block is ready again
+A core reset ends any open frame, clears the pending ``early``, ``unready``
+and ``config`` flags and the reference for rule 3, and returns the
+round-robin pointer to partition 0. Frames that start before the block is ready again
 are discarded under rule 4, and the first dealt frame after the reset carries
 ``unready`` if any was.
 
@@ -386,19 +386,19 @@ The ring is a 78-bit shift register on ``ring_clk`` from ``ring_in`` to
 ``ring_out``. Bit 77 is loaded from ``ring_in`` and bit 0 drives
 ``ring_out`` from a register.
 
-======== ============= ==================================== ===============
+======== ============= ==================================== =============================
 Bits     Field         Meaning                              Default
-======== ============= ==================================== ===============
+======== ============= ==================================== =============================
 [77:68]  e_min         energy threshold                     8 (2 GeV)
 [67:42]  rsq           face radius squared                  21086464
                                                             (R = 1148 mm)
 [41:18]  pmin          largest rejected P                   65536
 [17:7]   dphi          smallest azimuth separation          64
-[6:3]    xfer_count    transfers completed, modulo 16       status
-[2]      pending       an update is waiting for a transfer  status
-[1]      busy          a transfer is in flight              status
-[0]      ready         the core is ready, synchronised      status
-======== ============= ==================================== ===============
+[6:3]    xfer_count    transfers completed, modulo 16       status, 0 after a ring reset
+[2]      pending       an update is waiting for a transfer  status, 0 after a ring reset
+[1]      busy          a transfer is in flight              status, 0 after a ring reset
+[0]      ready         the core is ready, synchronised      status, 0 after a ring reset
+======== ============= ==================================== =============================
 
 In each ``ring_clk`` cycle, acting on the register contents before the edge:
 
@@ -425,6 +425,8 @@ seen high, and ``busy`` falls when it is seen low again.
 
 The ring also starts a transfer from the shadow when its synchronised copy
 of the core's ready bit rises, including the first time after a ring reset.
+The rise sets ``pending`` as an update does, so a rise during a transfer
+gives one more transfer after it.
 After any reset, of either domain or both, the core therefore ends with the
 configuration in the ring's shadow.
 
@@ -436,13 +438,17 @@ which is latched at the frame's first beat and carried with it.
 Clocks, resets and modes
 ------------------------
 
-========== ============ ======================================================
-Clock      Frequency    Domain
-========== ============ ======================================================
-``clk``      1.12 GHz   core: ingest, hit terms, dealer, partitions, collector
-``ring_clk`` 50 MHz     configuration ring, asynchronous to ``clk``
-``scan_clk`` 100 MHz    scan shift, asynchronous to both
-========== ============ ======================================================
+============ =========================== ==============================================
+Clock        Frequency                   Domain
+============ =========================== ==============================================
+``clk``      1.12 GHz                    core: ingest, hit terms, dealer, partitions,
+                                         collector
+``ring_clk`` 50 MHz (10 MHz at least)    configuration ring, asynchronous to ``clk``
+``scan_clk`` 100 MHz                     scan shift, asynchronous to both
+============ =========================== ==============================================
+
+``ring_clk`` must run from the fall of ``rst_n`` until the block is ready
+again.
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode both
 are 1, and clock multiplexers put ``scan_clk`` on the core tree and on the
@@ -483,10 +489,11 @@ cycles 0 to 141 starts a frame that is discarded and flagged ``unready``. The
 figure is the partition's 133 cycles from its ``rst_n`` pin to ``vtx_ready``
 (two cycles of input register and 128 bank writes, with the pipeline
 around them) plus 9 cycles of reset synchroniser, reset pipeline and ready
-registers in the spine. Beats while ``rst_n`` is low are not seen at all, and
-the first beat seen after the reset starts a frame. A ring command in the
-first ``ring_clk`` cycle after the ring reset's synchroniser releases is
-ignored. After every exit from ``shift`` mode both resets must be asserted
+registers in the spine. Beats while ``rst_n`` is low, and a beat in the
+cycle in which it rises, are not seen at all, and the first beat seen after
+the reset starts a frame. Ring commands sampled at the first two rising
+edges of ``ring_clk`` at which ``ring_rst_n`` is high are ignored, and
+commands act from the third. After every exit from ``shift`` mode both resets must be asserted
 together, overlapping for at least 3 ``ring_clk`` cycles, because scan
 shift leaves arbitrary values in the ring's request and shadow registers and
 in the banks.
