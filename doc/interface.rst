@@ -76,6 +76,15 @@ the ``res_`` pins in cycle n + 252, for every frame that is dealt. Frames
 that are discarded give no result of their own. Their flag appears in the
 next dealt frame's result.
 
+When ``rst_n`` falls in cycle k, every result due in cycle k + 1 or earlier
+leaves whole, and no result due in cycle k + 2 or later leaves. From edge
+k + 2, ``res_valid`` stays low and ``res_data`` zero until the result of a
+frame that starts after the reset. A fall within the
+setup time of edge k + 1 can count as a fall in cycle k + 1. After
+power-up, ``res_valid`` and ``res_data`` are defined from edge k + 2 when
+``rst_n`` first falls in cycle k, or from the third rising edge of ``clk``
+at which ``rst_n`` is low when it is low from power-up.
+
 Where two events meet in one cycle the outcome is:
 
 =============================================== ============================
@@ -119,8 +128,12 @@ Commands in one cycle           Outcome
                                 further transfer carries the newest
 =============================== ==========================================
 
-``ring_out`` is bit 0 of the ring register, from a register. During
-``ring_rst_n`` every command is ignored.
+``ring_out`` is bit 0 of the ring register, from a register. When
+``ring_rst_n`` falls, a command sampled at the next rising edge of
+``ring_clk`` still acts, the ring register and the shadow return to their
+defaults at the edge after it, and every command is ignored from then until
+the release (specification, Clocks, resets and modes). A fall within the
+setup time of that next edge can take effect one edge later.
 
 Memories
 --------

@@ -456,8 +456,11 @@ ring tree, so every chain shifts on ``scan_clk``. Each chain holds registers
 of one functional domain only.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each has a
-synchroniser. Flip-flops are reset synchronously from the synchroniser's
-output. The partitions take their ``rst_n`` from a registered reset pipeline
+synchroniser. The synchroniser's output falls at the first rising edge of
+its clock after the reset falls, and rises at the second rising edge at
+which the reset is high. Flip-flops are reset synchronously from that
+output, so each of them enters reset at an edge of its own clock. The
+partitions take their ``rst_n`` from a registered reset pipeline
 in the spine.
 
 ============== ============================================ ==================
