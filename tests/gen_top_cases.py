@@ -108,6 +108,8 @@ class TopCase:
         self.register = default_register()
         self.shadow = vm.Config()
         self.ring_reset_active = False
+        self.ring_reset_due = False
+        self.ring_reset_edges = 0
         self.ring_ignore_until = -1
         self.ring_sees_ready = False
         self.reset_cut_transfer = False
@@ -153,13 +155,14 @@ class TopCase:
         self.core_resets.append((cycle, release))
 
         # A transfer whose request is still high when the reset ends completes
-        # after it. The core cannot acknowledge while in reset, so an update
-        # that reaches the core during the reset is certain to follow.
+        # after it. The core cannot acknowledge while in reset, which starts
+        # at edge cycle + 2, so an update that reaches the core from then on
+        # is certain to follow. One cycle is kept as margin.
         in_flight = [v for v in self.versions if v["edge"] is not None and v["emin"] <= release
                      and self.edges_time(v["copy_edge"] - COPY_MAX + HANDSHAKE_MAX) >= cycle_start(cycle - 2)]
         self.version(vm.Config(), cycle, cycle, True, "core reset")
         for old in in_flight:
-            certain = old["emin"] >= cycle + 2
+            certain = old["emin"] >= cycle + 3
             copy_after = max(release + 12, core_cycle_at(self.edges_time(old["copy_edge"])) + 4)
             self.version(old["cfg"], release, None, certain, "transfer after core reset",
                          copy_after=copy_after)
@@ -208,16 +211,27 @@ class TopCase:
                 raise ValueError(f"{self.name}: ring reset at ring edge {edge} in shift mode")
             return edge
 
-        # ring reset
-        if rst:
-            if not self.ring_reset_active:
+        # A command at the first edge after ring_rst_n falls still acts. The
+        # register returns to its defaults at the next edge.
+        if self.ring_reset_due or (rst and self.ring_reset_active):
+            if not rst:
+                raise ValueError(f"{self.name}: ring reset shorter than two edges at ring edge {edge}")
+            if self.ring_reset_due:
                 self.ring_reset(edge)
+                self.ring_reset_due = False
             self.ring_reset_active = True
+            self.ring_reset_edges += 1
             self.ring_sees_ready = False
             return edge
+        if rst:
+            self.ring_reset_due = True
+            self.ring_reset_edges = 1
+
         # A transfer cut by the ring reset keeps the handshake busy until the
         # ring sees the core's acknowledge low.
         if self.ring_reset_active:
+            if self.ring_reset_edges < 3:
+                raise ValueError(f"{self.name}: ring reset of {self.ring_reset_edges} cycles before ring edge {edge}")
             self.ring_reset_active = False
             self.ring_ignore_until = edge + 2
             if self.reset_cut_transfer:
@@ -359,8 +373,10 @@ class TopCase:
         value, _ = self.register[RING_BITS - 1]
         return self.ring_word(shift=1, ring_in=1 - value, **fields)
 
-    def ring_reset_cycles(self, count=3):
-        for _ in range(count):
+    def ring_reset_cycles(self, count=3, **first):
+        """ring_rst_n low for count cycles, the first of them with the commands in first."""
+        self.ring_word(rst=1, **first)
+        for _ in range(count - 1):
             self.ring_word(rst=1)
         return len(self.ring)
 
@@ -426,10 +442,13 @@ class TopCase:
             if unsure and not flagged:
                 raise ValueError(f"{self.name}: one-beat frame in the cycle rst_n rises at {release}")
             ready = release + TOP_READY_CYCLES - start
-            # The reset synchroniser asserts at once, so a result still leaves
-            # in the first cycle with rst_n low at the pin and none after it.
-            drain_limit = resets[number + 1][0] if number + 1 < len(resets) else None
-            sort_key = start + 1 if number else -1
+            # The reset synchroniser takes rst_n at the first edge after it
+            # falls and its loads at the edge after that. When rst_n falls in
+            # cycle k, results due up to cycle k + 1 still leave. The bench
+            # has no delays, so no fall lies within the setup time of an edge
+            # and each has one outcome.
+            drain_limit = resets[number + 1][0] + 1 if number + 1 < len(resets) else None
+            sort_key = start + 2 if number else -1
             entries.append((sort_key, 0, [versions_entry(base)]))
 
             frame_sets = {}
@@ -810,17 +829,19 @@ def case_ring_phase():
     case.ring_idle(HANDSHAKE_MAX)
     changes = []
 
-    def update(phase):
+    def update(phase, rst=0):
         old = case.shadow
         case.ring_toggle()
         target = next_edge_cycle(case) + 3
-        case.ring_word(update=1, align=target, phase=phase)
+        case.ring_word(update=1, align=target, phase=phase, rst=rst)
         changes.append((old, case.shadow))
         return target
 
     # Sweep the phase of the updating ring edge over the core clock, with a
-    # core or ring reset at each step of the transfer that follows.
-    core_offsets = [0, 1, 2, 3, 5, 50, 75, 110]
+    # core or ring reset at each step of the transfer that follows. Either
+    # reset acts one edge after the edge at which its synchroniser sees the
+    # fall, so each falls one cycle before the step it is aimed at.
+    core_offsets = [-1, 0, 1, 2, 4, 49, 74, 109]
     for step_index in range(8):
         phase = 2 * step_index + (step_index & 1)
         case.phase(next_edge_cycle(case), f"phase {phase}/16: update alone")
@@ -833,9 +854,13 @@ def case_ring_phase():
         case.ring_idle(HANDSHAKE_MAX + 10)
 
         case.phase(next_edge_cycle(case), f"phase {phase}/16: ring reset")
-        update(phase)
-        case.ring_idle(step_index)
-        case.ring_reset_cycles(3)
+        if step_index == 0:
+            update(phase, rst=1)
+            case.ring_reset_cycles(2)
+        else:
+            update(phase)
+            case.ring_idle(step_index - 1)
+            case.ring_reset_cycles(3)
         case.ring_idle(HANDSHAKE_MAX)
 
     # the handshake still works after every reset
@@ -973,12 +998,14 @@ def case_resets():
     case.ring_until(frame)
     case.ring_readback()
 
-    # ring_rst_n alone during a transfer, then a command in its first cycle
-    case.ring_write(config_b)
+    # ring_rst_n alone during a transfer, with a shift at the first edge
+    # after the fall that moves a 1 into bit 0, then a command in its first
+    # cycle after the release
+    case.ring_write(config_b, status=0b10)
     case.phase(next_edge_cycle(case), "ring reset during a transfer")
     case.ring_word(update=1)
     case.ring_idle(1)
-    case.ring_reset_cycles(3)
+    case.ring_reset_cycles(3, shift=1)
     case.ring_word(shift=1, ring_in=1, update=1)
     case.ring_idle(4)
     case.ring_readback(capture=False)
@@ -1015,14 +1042,14 @@ def case_resets():
     case.place(ready - 1, full(ready)[:1])
     frame = traffic(case, ready, ready + 12 * step, full)
 
-    # rst_n falling in the cycle before a result's slot loses that result,
-    # and falling in the slot itself still lets it leave
-    for offset in (1, 0):
+    # rst_n falling two cycles before a result's slot loses that result,
+    # and falling in the cycle before it or in the slot itself lets it leave
+    for offset in (2, 1, 0):
         case.ring_until(frame)
         frame = traffic(case, frame, frame + 4 * step, full)
         slot = frame - step + vm.LATENCY_TOP
-        case.phase(slot - offset, "core reset in a result's cycle" if offset == 0
-                   else "reset the cycle before a result")
+        case.phase(slot - offset, ("core reset in a result's cycle", "reset the cycle before a result",
+                                   "reset two cycles before a result")[offset])
         release = case.core_reset(slot - offset, 8)
         frame = case.ready_cycle(release) + 60
     frame = traffic(case, frame, frame + 4 * step, full)
