@@ -81,7 +81,8 @@
    "+test=sweep",
    "+test=saturation",
    "+test=resets",
-   "+test=ring_phase"
+   "+test=ring_phase",
+   "+test=reset_phase"
   ]
  },
  "spec": "doc/specification.rst",

@@ -92,7 +92,7 @@ module vtx_top_tb;
 
   // case data
   logic [63:0] meta [0:META_DEPTH-1];
-  logic [71:0] core_stream [0:CORE_DEPTH-1];
+  logic [79:0] core_stream [0:CORE_DEPTH-1];
   logic [39:0] ring_stream [0:RING_DEPTH-1];
   logic [79:0] expect_list [0:EXPECT_DEPTH-1];
   logic [287:0] phase_list [0:PHASE_DEPTH-1];
@@ -389,9 +389,19 @@ module vtx_top_tb;
     expect_index += 1 + choices;
   endtask
 
+  // Lower rst_n part of the way into the cycle that starts here
+  task automatic drop_reset(real delay_ns);
+    fork
+      begin
+        #(delay_ns);
+        rst_n = 1'b0;
+      end
+    join_none
+  endtask
+
   // Drive and check the core pins
   always @(posedge clk) begin
-    logic [71:0] word;
+    logic [79:0] word;
     int cycle;
     int offset;
 
@@ -435,7 +445,11 @@ module vtx_top_tb;
 
       // inputs of the cycle that starts here
       word = (core_cycle < core_count) ? core_stream[core_cycle] : '0;
-      rst_n <= ~word[66];
+      if (word[66] && word[79:72] != 0) begin
+        drop_reset(real'(word[79:72]) / 256.0 * period_ns);
+      end else begin
+        rst_n <= ~word[66];
+      end
       cand_valid <= word[65];
       cand_last <= word[64];
       cand_data <= word[63:0];

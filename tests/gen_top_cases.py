@@ -68,6 +68,10 @@ HANDSHAKE_MAX = 14
 MARGIN = 3
 
 
+# rst_n falls at 10%, 50% and 90% of the period and 3.5 ps after the edge,
+# in 1/256 of the period
+RESET_FALLS = (26, 128, 230, 1)
+
 # The ready status bit reaches the ring within four ring cycles.
 READY_SYNC_CYCLES = 4 * 23
 
@@ -102,6 +106,7 @@ class TopCase:
         self.edges = []
         self.phases = []
         self.core_resets = []
+        self.reset_falls = {}
         self.versions = []
 
         # ring model
@@ -140,8 +145,12 @@ class TopCase:
             entry[3] = word
         return cycle
 
-    def core_reset(self, cycle, length):
-        """rst_n low for length cycles from cycle; returns the first cycle with rst_n high."""
+    def core_reset(self, cycle, length, fall=0):
+        """rst_n low for length cycles from cycle; returns the first cycle with rst_n high.
+
+        rst_n falls fall/256 of a period after the edge that starts the
+        cycle, or with the edge itself for 0.
+        """
         # The ring model reads the core's ready state at each edge, so the
         # ring may run at most a couple of edges past a reset placed late,
         # and only while it already sees the core ready.
@@ -151,6 +160,10 @@ class TopCase:
         self.grow(cycle + length)
         for index in range(cycle, cycle + length):
             self.core[index][0] = 1
+        if not 0 <= fall < 256:
+            raise ValueError(f"{self.name}: rst_n fall phase {fall} outside the cycle")
+        if fall:
+            self.reset_falls[cycle] = fall
         release = cycle + length
         self.core_resets.append((cycle, release))
 
@@ -170,6 +183,16 @@ class TopCase:
 
     def ready_cycle(self, release):
         return release + TOP_READY_CYCLES
+
+    def settled_cycle(self):
+        """First frame start at which every transfer so far has surely been copied."""
+        last = 0
+        for version in self.versions:
+            if version["copy_edge"] is not None:
+                last = max(last, core_cycle_at(self.edges_time(version["copy_edge"])) + 4)
+            elif version["copy_after"] is not None:
+                last = max(last, version["copy_after"])
+        return last + MARGIN + 1
 
     # ring pins
 
@@ -488,7 +511,8 @@ class TopCase:
         ring_end = core_cycle_at(self.edges_time(len(self.ring))) if self.ring else 0
         end = max(len(self.core) + tail, (slots[-1] + 40) if slots else 0, ring_end + 40)
 
-        core_words = [(rst << 66) | (valid << 65) | (last << 64) | data for rst, valid, last, data in self.core]
+        core_words = [(self.reset_falls.get(cycle, 0) << 72) | (rst << 66) | (valid << 65) | (last << 64) | data
+                      for cycle, (rst, valid, last, data) in enumerate(self.core)]
         ring_words = []
         for word in self.ring:
             value = word["in"] | (word["shift"] << 1) | (word["capture"] << 2) | (word["update"] << 3)
@@ -501,7 +525,9 @@ class TopCase:
         command = f"{COMMAND} {self.name}"
         prefix = os.path.join(CASES, f"top_{self.name}")
         write_lines(prefix + "_meta.hex", 16, meta, command)
-        write_lines(prefix + "_core.hex", 18, core_words, command)
+        # Widen the core words only where a reset falls within a cycle
+        core_digits = 20 if self.reset_falls else 18
+        write_lines(prefix + "_core.hex", core_digits, core_words, command)
         write_lines(prefix + "_ring.hex", 10, ring_words, command)
         write_lines(prefix + "_expect.hex", 20, expect_words, command)
         write_lines(prefix + "_phase.hex", 72, [phase_word(c, t) for c, t in self.phases], command)
@@ -1076,6 +1102,40 @@ def case_resets():
     return case
 
 
+def case_reset_phase():
+    case = TopCase("reset_phase", 19)
+    rng = case.rng
+    step = vm.CROSSING_CYCLES
+    frame = start_case(case)
+    case.ring_until(frame)
+    frame = max(frame, case.settled_cycle())
+
+    def full(cycle):
+        return full_event(rng, cycle & 0xFFF)
+
+    # rst_n falls in one of the three cycles before a result's slot or in the
+    # slot itself, at four points of the cycle. Frames follow the one under
+    # test up to the reset, so every slot after it must stay empty.
+    for offset in (3, 2, 1, 0):
+        for fall in RESET_FALLS:
+            case.ring_until(frame)
+            target = traffic(case, frame, frame + 4 * step, full)
+            reset_cycle = target + vm.LATENCY_TOP - offset
+            traffic(case, target, reset_cycle - vm.NCAND_MAX, full)
+            case.phase(reset_cycle, f"reset at slot-{offset} + {fall}/256")
+            release = case.core_reset(reset_cycle, 8, fall)
+
+            # see ready, so that the frames after the reset have one configuration
+            case.ring_until(case.ready_cycle(release))
+            case.ring_word()
+            frame = case.settled_cycle()
+
+    case.ring_until(frame)
+    frame = traffic(case, frame, frame + 4 * step, full)
+    case.ring_until(frame)
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "sparse": case_sparse,
@@ -1085,6 +1145,7 @@ CASE_BUILDERS = {
     "saturation": case_saturation,
     "resets": case_resets,
     "ring_phase": case_ring_phase,
+    "reset_phase": case_reset_phase,
 }
 
 
