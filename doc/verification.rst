@@ -31,10 +31,19 @@ resets         two crossings per partition over most bins right after
                power-up (DR5), each reset alone in mid-traffic, both at
                minimum length, an access in the first cycle after each, the
                ready boundary, ``rst_n`` falling in a result's slot and in
-               the cycle before it, and shift mode with ``scan_clk`` held
-               low while ``ring_clk`` runs (DR5, SR3, SV4)
+               each of the two cycles before it, a shift at the first
+               ``ring_clk`` edge after ``ring_rst_n`` falls, which must
+               still act, and shift mode with ``scan_clk`` held low while
+               ``ring_clk`` runs (DR5, SR3, SV4)
 ring_phase     updates and resets of either domain at eight sub-cycle phases
-               and eight handshake steps (SR2, SV3)
+               and eight handshake steps, each reset falling one cycle
+               before the step it is aimed at (SR2, SV3)
+reset_phase    ``rst_n`` falling in each of the three cycles before a
+               result's slot and in the slot itself, at 10%, 50% and 90% of
+               the period and 3.5 ps after the edge, each case after a fresh
+               reset and traffic. The result must leave whole exactly when
+               its slot is no later than the cycle after the fall, and no
+               later slot may carry a result
 shift_gates    the saturation case, then one crossing per partition whose
                result leaves in shift mode with ``scan_clk`` running, to see
                that every partition's clock gates pass the clock
@@ -114,9 +123,9 @@ count with the crossing's tag would raise the peak. A partition whose reset
 clear ran as an ordinary sweep, so that bins with tag 0 kept their counts,
 failed the first of these results in each of 60 fill seeds, and passed it
 with the banks at zero. The results after a reset must match the model,
-which starts from cleared banks. A result due in the cycle in which
-``rst_n`` falls at the pins still leaves and the next one does not, because
-the reset synchroniser asserts at once.
+which starts from cleared banks. The results that still leave when
+``rst_n`` falls are those given in the interface (Daugava-VTX interface,
+Candidate interface).
 
 The solver also has a unit bench (``scripts/solver_check.sh``) over 4000
 model vectors, and ``scripts/scan_flush.sh`` shifts a pattern through every
@@ -127,14 +136,16 @@ Results
 
 These come from ``signoff run`` with ``--only lock,design,bench,coverage,mutants``
 on the frozen RTL, with the benches and the bank model of this release. The
-``vtx_top`` row comes from the run with ``-j 4`` that includes the
-``shift_gates`` run.
+``vtx_top`` row comes from a run with ``--only bench,coverage,mutants`` and
+``-j 4`` on the RTL whose reset synchronisers hold their output until the
+next edge, which includes the ``reset_phase`` and ``shift_gates`` runs.
+``lock`` and ``design`` pass on the same sources in a run of their own.
 
 =========== ======= ============== ================== ===================
 Level       Bench   Coverage       Mutants, all       Mutants, control
 =========== ======= ============== ================== ===================
 vtx_part    6 of 6  100% / 99.2%   29 of 30           15 of 20
-vtx_top     8 of 8  100% / 100%    30 of 30           18 of 20
+vtx_top     9 of 9  100% / 100%    30 of 30           18 of 20
 =========== ======= ============== ================== ===================
 
 The bench column counts the design's own runs, and the ``shift_gates`` run
@@ -321,17 +332,16 @@ The run leaves out the following:
 Surviving mutants
 -----------------
 
-The mutants check draws its mutants from the frozen RTL, and the draw was the
-same in every run of each level. These figures come from ``signoff run`` with ``--only
-lock,design,bench,coverage,mutants``, with ``-j 2`` for ``vtx_part`` and
-``-j 4`` for ``vtx_top``, on the benches, case files and bank model described
-above:
+The mutants check draws its mutants from the RTL, and the draw was the
+same in every run of each level on the same RTL. These figures come from the
+runs given under Results, with ``-j 2`` for ``vtx_part`` and ``-j 4`` for
+``vtx_top``, on the benches, case files and bank model described above:
 
 =========== ======= ============== ================== ===================
 Level       Bench   Coverage       Mutants, all       Mutants, control
 =========== ======= ============== ================== ===================
 vtx_part    6 of 6  100% / 99.2%   29 of 30           15 of 20
-vtx_top     8 of 8  100% / 100%    30 of 30           18 of 20
+vtx_top     9 of 9  100% / 100%    30 of 30           18 of 20
 =========== ======= ============== ================== ===================
 
 The command itself proved one more top mutant equivalent (``turn_active``
@@ -342,10 +352,10 @@ answered in the table, by a run that now catches it or by a proof in
 ====================================== ========= ==============================
 Mutant                                 Level     Answer
 ====================================== ========= ==============================
-``sync_rst_n`` of the core reset       vtx_top   caught by ``ring_phase`` and
-synchroniser without its reset                   ``resets``, which expect no
-                                                 result in the cycle after
-                                                 ``rst_n`` falls
+``held_rst_n`` of the core reset       vtx_top   caught by ``reset_phase``
+synchroniser stuck at 0, so that                 and ``resets``, which expect
+``sync_rst_n`` falls as soon as                  the result due in the cycle
+``rst_n`` falls                                  after the fall to leave
 ring clock multiplexer select stuck    vtx_top   caught by ``resets``, where
 at ``func``                                      ``ring_out`` must hold in
                                                  shift mode while ``scan_clk``
@@ -494,6 +504,10 @@ Known weaknesses
   applies depends on the clock phase.
 * The sweep-behind-vote cases are aimed using the pipeline offsets; if those
   change the tests still pass but may lose their aim.
+* The benches have no delays, so no fall of ``rst_n`` or ``ring_rst_n``
+  lies within the setup time of an edge, where the interface allows the
+  fall to count in the next cycle. Every reset case therefore has one
+  outcome, and a fall within the setup window is not simulated.
 * ``vtx_data`` between results and scan shift through the RTL are not
   checked by the benches. The design's own runs enter shift mode only with
   ``scan_clk`` stopped, to show that the functional clocks do not reach the
