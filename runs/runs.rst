@@ -264,6 +264,18 @@ gives them was not reached.
      - 0 judged (302 of 1,508 windows)
      - 0 trunk shapes below M6, rule check PASS
      - trunk stage, Closing pass at the top
+   * - torn result word, reset synchroniser and collector before (539bfa5)
+       and after (5ab7173) the mend (trial scripts, not in the flow)
+     - unit
+     - placement with clock tree (the unit's own constraints), SDF at SS,
+       Icarus run over 551 phases of the ``rst_n`` fall
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 12 torn words (66 to 44 ps before the edge) before, 0 after
+     - torn result GLS
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL
