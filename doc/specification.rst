@@ -114,9 +114,9 @@ decide every input pattern, legal or not.
 
 A core reset ends any open frame, clears the pending ``early``, ``unready``
 and ``config`` flags and the reference for rule 3, and returns the
-round-robin pointer to partition 0. Frames that start before the block is ready again
-are discarded under rule 4, and the first dealt frame after the reset carries
-``unready`` if any was.
+round-robin pointer to partition 0. Frames that start before the block is
+ready again are discarded under rule 4, and the first dealt frame after the
+reset carries ``unready`` if any was.
 
 Because every frame ends by its 28th beat and a partition keeps at most
 ``NCAND_MAX`` candidates, all of which arrive in the first ``NCAND_MAX``
@@ -496,14 +496,16 @@ registers in the spine. Beats while ``rst_n`` is low, and a beat in the
 cycle in which it rises, are not seen at all, and the first beat seen after
 the reset starts a frame. Ring commands sampled at the first two rising
 edges of ``ring_clk`` at which ``ring_rst_n`` is high are ignored, and
-commands act from the third. After every exit from ``shift`` mode both resets must be asserted
-together, overlapping for at least 3 ``ring_clk`` cycles, because scan
+commands act from the third. After every exit from ``shift`` mode both
+resets must be asserted together, overlapping for at least 3 ``ring_clk`` cycles, because scan
 shift leaves arbitrary values in the ring's request and shadow registers and
 in the banks.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``fe091e5``, after the first pass of both levels
-to GDS. A later change to the RTL needs a reason from a report, a review or
-a failing test, and its commit states that reason.
+The RTL was frozen at commit ``fe091e5``, after the first pass of both
+levels to GDS, and is frozen now at commit ``5ab7173``, whose only change is
+the output stage of the reset synchronisers. A later change to the RTL needs
+a reason from a report, a review or a failing test, and its commit states
+that reason.
