@@ -44,5 +44,5 @@ ci-flow:
 	$(MAKE) --no-print-directory part-abstract top-place top-check VTX_PART_VIEW_DIR=build/vtx_part/placed TOP_THREADS=$(CI_CORES) > $(CI_LOGS)/top_flow.log 2>&1 || { tail -n 60 $(CI_LOGS)/top_flow.log; exit 1; }
 	@echo "ci: top placed and checked, log in $(CI_LOGS)/top_flow.log"
 	scripts/scan_flush.sh vtx_part 2>&1 | tee $(CI_LOGS)/vtx_part_scan_flush.log
-	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(CI_CORES) -D part_views=build/vtx_part/placed \
+	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/3_2_place.odb -j $(CI_CORES) -D part_views=build/vtx_part/placed \
 	  --out build/signoff/ci_vtx_top_early 2>&1 | tee $(CI_LOGS)/vtx_top_early.log
