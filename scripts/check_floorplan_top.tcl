@@ -9,6 +9,7 @@ set reserved_layers {M6 M7}
 set top_routing_layer M7
 set clock_trunk_layers M6-M7
 set partition_top_layer M5
+set slvt_limit 32
 set west_ports {cand_valid cand_last cand_data* ring_in ring_shift ring_capture ring_update clk ring_clk scan_clk scan_* rst_n ring_rst_n}
 set east_ports {res_valid res_data* ring_out}
 
@@ -165,6 +166,24 @@ if {$keepout eq ""} {
   }
   verdict [expr {$intruders == 0}] "$intruders instances inside the keep-out"
 }
+
+# Count SLVT among the logic cells
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]] || ![$master isCore]
+      || [$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / max(1, $logic_cells)}]
+verdict [expr {$logic_cells > 0 && $slvt_share <= $slvt_limit}] \
+  [format "SLVT %.1f%% of %d logic cells, limit %s%%" $slvt_share $logic_cells $slvt_limit]
 
 # Check the pin sides
 set misplaced {}
