@@ -276,6 +276,17 @@ gives them was not reached.
      - not run
      - 12 torn words (66 to 44 ps before the edge) before, 0 after
      - torn result GLS
+   * - early sign-off on the placed top (``make ci-flow``, da35b25)
+     - vtx_top
+     - detailed placement on the placed partition's views, early sign-off
+       SIGNOFF PARTIAL, planted tap and exception faults caught
+     - +92.8
+     - 0
+     - not run
+     - not run
+     - not run
+     - SLVT 7.8% of 7,761 logic cells
+     - early sign-off of the placed top
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL
