@@ -179,7 +179,9 @@ Script                                    What it checks
 ``scripts/rule_check.sh``                 the three manufacturability rules on a routed
                                           database
 ``scripts/check_floorplan.tcl``,          outline, rows, pins, banks, keep-out, channels,
-``scripts/check_floorplan_top.tcl``       routing layers and scan chains against the plan
+``scripts/check_floorplan_top.tcl``       routing layers and scan chains against the plan,
+                                          and the SLVT share of the logic cells (fill,
+                                          decap and taps left out) against its limit
 ``scripts/layout_figures.tcl``            utilization with and without padding, channels and
                                           SLVT share, and the outline that 52% gives
 ========================================= =====================================================
@@ -228,7 +230,12 @@ Each was seen to fail once on a bad input: the scan flush on a netlist with
 a broken chain, the reset simulation on a netlist whose partition reset
 register was tied off, the flat timing on a top SPEF without one
 partition's nets, and the rule check on databases with a planted violation
-of each rule.
+of each rule. The top's floorplan check failed on the placed top (7.8% SLVT)
+with its limit set to 5% in a scratch copy (run record "Early sign-off of
+the placed top").
+
+``make ci`` runs both floorplan checks on the placed levels, and the early
+sign-off run of each level on its placed database.
 
 On the final netlists and databases of the first pass to GDS:
 

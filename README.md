@@ -66,7 +66,7 @@ estimates.
 | partition utilization | 52% on the routed partition | 52.2% (54.6% with padding) | `scripts/layout_figures.tcl` |
 | outline | die at most 14,330 um2 (partition), 150,000 um2 (top) | partition 117.504 x 120.96 um (14,213 um2), top 511.488 x 289.98 um (148,321 um2) | `signoff` goals, floorplan checks |
 | channels | at most 12 um | 10.368 um | top floorplan check |
-| SLVT | at most 32% of cells per level | partition 11.0%, top 4.2% | `scripts/layout_figures.tcl` |
+| SLVT | at most 32% of cells per level | partition 11.0%, top 4.2% | `scripts/layout_figures.tcl`, limit held by both floorplan checks |
 | clock slew | at most 60 ps | partition 29.1 ps, top 25.0 ps (TT) | `signoff` clocks |
 | static IR drop | 0.6% partition, 2.4% top | partition 0.45% (VDD), 0.49% (VSS); top 1.86% (VDD), 1.57% (VSS) | `signoff` ir |
 | DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508), and 0 in a second draw of as many windows (`--seed 2`, release 1.1 run's databases); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
@@ -98,7 +98,7 @@ note, After the release run).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and solver unit tests, bench case regeneration, both testbenches with coverage and mutants under `signoff`, the mutant proofs in `formal/`, the partition flow through placement, the top through placement on the placed partition's views, early sign-off of both levels, the floorplan checks and the partition scan flush |
+| `make ci` | the test command: model and solver unit tests, bench case regeneration, both testbenches with coverage and mutants under `signoff`, the mutant proofs in `formal/`, the partition flow through placement, the top through placement on the placed partition's views, early sign-off of both placed levels, the floorplan checks and the partition scan flush |
 | `make part-handoff part-gds` | the partition from synthesis to GDS, with its hand-off views in `build/vtx_part/views` (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, GDS) |
 | `make top-gds` | the top from synthesis to GDS on the partition's views, ECO stages included |
 | `make top-handoff`, `make handoff` | the top's hand-off views (a late and an early timing view at each corner), and both levels' views with the rule scripts and guides in `build/handoff` |
