@@ -222,14 +222,15 @@ clean-part:
 # top
 include flow/top.mk
 
-# The top's early run needs only its netlist, not the partition's abstract.
 top-netlist: $(TOP_RESULTS)/1_2_yosys.v
 
 $(TOP_RESULTS)/1_2_yosys.v: $(wildcard rtl/*.sv) $(TOP_SDC) $(TOP_CONFIG)
 	$(TOP_ORFS) $@
 
-top-early: $(TOP_RESULTS)/1_2_yosys.v
-	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+# Judge the placed top, as CI does, so that taps and scan paths are seen
+top-early: $(TOP_RESULTS)/3_2_place.odb
+	signoff run signoff/vtx_top.toml --early $(TOP_RESULTS)/3_2_place.odb -D part_views=$(VTX_PART_VIEW_DIR) \
+	  --out build/signoff/vtx_top_early
 
 # sign-off
 include flow/signoff.mk
