@@ -32,7 +32,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 
 top_stage = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: top-synth top-gpl top-place top-report top-check top-cts top-grt top-trunk top-route top-eco top-repair top-final top-gds
+.PHONY: top-synth top-gpl top-place top-report top-check top-cts top-grt top-trunk top-route top-eco top-repair top-clock-split top-final top-gds
 
 # Synthesis
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -170,7 +170,15 @@ $(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_4_hold.odb $(TOP_SCRIPTS)/top_tr
 	mv $(TOP_RESULTS)/5_5_repair_work.odb $@
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_5_repair.log)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_repair.odb $(TOP_SCRIPTS)/top_final.tcl
+# Split the gated trees' leaf nets that spread along the spine, on the
+# routed top
+top-clock-split: $(TOP_RESULTS)/5_6_clock.odb
+
+$(TOP_RESULTS)/5_6_clock.odb: $(TOP_RESULTS)/5_5_repair.odb $(TOP_SCRIPTS)/top_clock_split.tcl $(TOP_SCRIPTS)/top_load.tcl
+	$(call eco_stage,top_clock_split.tcl,5_6_clock)
+	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_6_clock.log)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_clock.odb $(TOP_SCRIPTS)/top_final.tcl
 	$(call top_stage,top_final.tcl,6_final)
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/6_final.log)
 
