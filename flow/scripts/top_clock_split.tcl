@@ -1,7 +1,7 @@
 # vtx_top clock leaf split on the routed top
 
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
-load_top 5_5_repair
+load_top 5_4_hold
 set block [ord::get_db_block]
 set before [eco_snapshot]
 global_route -start_incremental
@@ -109,4 +109,4 @@ global_connect
 eco_route $before
 check_antennas
 
-write_db $::env(RESULTS_DIR)/5_6_clock.odb
+write_db $::env(RESULTS_DIR)/5_4_clock.odb
