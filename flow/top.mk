@@ -150,16 +150,7 @@ $(TOP_RESULTS)/5_4_hold.odb: $(TOP_RESULTS)/5_3_eco.spef $(TOP_SCRIPTS)/top_eco_
 TOP_REPAIR_PASSES := 1
 TOP_REPAIR_LOG = $(TOP_LOGS)/5_5_repair_$${pass}
 
-# Split the gated trees' leaf nets that spread along the spine, on the
-# routed top. The new buffers hang on the leaf buffers' input nets, which are
-# trunks, so the trunk repair comes after this stage.
-top-clock-split: $(TOP_RESULTS)/5_4_clock.odb
-
-$(TOP_RESULTS)/5_4_clock.odb: $(TOP_RESULTS)/5_4_hold.odb $(TOP_SCRIPTS)/top_clock_split.tcl $(TOP_SCRIPTS)/top_load.tcl
-	$(call eco_stage,top_clock_split.tcl,5_4_clock)
-	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_4_clock.log)
-
-$(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_4_clock.odb $(TOP_SCRIPTS)/top_trunk_repair.tcl \
+$(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_4_hold.odb $(TOP_SCRIPTS)/top_trunk_repair.tcl \
   $(TOP_SCRIPTS)/repair_verdict.sh $(TOP_TRUNK_SCRIPTS)
 	cp $< $(TOP_RESULTS)/5_5_repair_work.odb
 	for pass in $(TOP_REPAIR_PASSES); do \
@@ -179,7 +170,15 @@ $(TOP_RESULTS)/5_5_repair.odb: $(TOP_RESULTS)/5_4_clock.odb $(TOP_SCRIPTS)/top_t
 	mv $(TOP_RESULTS)/5_5_repair_work.odb $@
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_5_repair.log)
 
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_5_repair.odb $(TOP_SCRIPTS)/top_final.tcl
+# Split the gated trees' leaf nets that spread along the spine, on the
+# routed top
+top-clock-split: $(TOP_RESULTS)/5_6_clock.odb
+
+$(TOP_RESULTS)/5_6_clock.odb: $(TOP_RESULTS)/5_5_repair.odb $(TOP_SCRIPTS)/top_clock_split.tcl $(TOP_SCRIPTS)/top_load.tcl
+	$(call eco_stage,top_clock_split.tcl,5_6_clock)
+	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_6_clock.log)
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_6_clock.odb $(TOP_SCRIPTS)/top_final.tcl
 	$(call top_stage,top_final.tcl,6_final)
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/6_final.log)
 

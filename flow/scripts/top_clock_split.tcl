@@ -1,7 +1,7 @@
 # vtx_top clock leaf split on the routed top
 
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
-load_top 5_4_hold
+load_top 5_5_repair
 set block [ord::get_db_block]
 set before [eco_snapshot]
 global_route -start_incremental
@@ -9,10 +9,11 @@ global_route -start_incremental
 # The clock tree stage splits only the register tree's leaf nets. The gated
 # trees' leaf nets (clknet_*__leaf_*) can also spread along the spine, and
 # one that drove registers 55 um on either side of its buffer, mostly on M2,
-# gave 73.8 ps of clock slew at TT against 60 ps. Each leaf net gets the
-# same split here: every group of sinks within 30 um that is away from the
-# leaf buffer gets a buffer of its own on the same input net, so the tree
-# keeps its depth.
+# gave 73.8 ps of clock slew at TT against 60 ps. Here every group of
+# registers within 30 um that is away from the leaf buffer gets a buffer of
+# its own, placed at the group and driven from the leaf net. Its input net
+# is a trunk, whose route the trunk stage made and this stage must keep, so
+# the group's registers are clocked one buffer later.
 set leaf_span [expr {30 * [$block getDbUnitsPerMicron]}]
 set split_nets 0
 set split_buffers 0
@@ -21,7 +22,8 @@ foreach net [$block getNets] {
     continue
   }
 
-  # take leaf nets only, whose sinks are clock pins and tree loads
+  # take leaf nets only, whose sinks are clock pins and the tree's dummy
+  # loads, which stay on the leaf net
   set driver NULL
   set sinks {}
   set leaf 1
@@ -29,13 +31,13 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal]} {
       set driver $inst
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" || [string match clkload* [$inst getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
       lappend sinks [list {*}[$inst getLocation] $iterm]
-    } else {
+    } elseif {![string match clkload* [$inst getName]]} {
       set leaf 0
     }
   }
-  if {!$leaf || $driver eq "NULL" || [$driver findITerm A] eq "NULL" || [llength $sinks] < 2} {
+  if {!$leaf || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
     continue
   }
 
@@ -70,7 +72,6 @@ foreach net [$block getNets] {
   }
 
   # move the other groups to buffers of their own
-  set input_net [[$driver findITerm A] getNet]
   set rule [$net getNonDefaultRule]
   for {set index 0} {$index < [llength $groups]} {incr index} {
     if {$index == $kept} {
@@ -85,7 +86,7 @@ foreach net [$block getNets] {
     if {$rule ne "NULL"} {
       $split_net setNonDefaultRule $rule
     }
-    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $split_net
     $buffer setLocation [expr {int([lindex $centres $index])}] $y
     $buffer setPlacementStatus PLACED
@@ -109,4 +110,4 @@ global_connect
 eco_route $before
 check_antennas
 
-write_db $::env(RESULTS_DIR)/5_4_clock.odb
+write_db $::env(RESULTS_DIR)/5_6_clock.odb

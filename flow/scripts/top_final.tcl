@@ -1,7 +1,7 @@
 # vtx_top fill and final views
 
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
-load_top 5_5_repair
+load_top 5_6_clock
 
 # Fill the empty sites in every flavour, since the placer fills a gap with
 # cells of its neighbours' implant. Fill and decap cells have no signal pins,
