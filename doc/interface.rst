@@ -93,7 +93,7 @@ Case                                            Outcome
 beat with ``cand_last`` that is also the 28th    ends the frame, ``long`` not
                                                 set
 beat with ``cand_last`` that is also the first   one-beat frame
-beat while ``rst_n`` is low, or in the cycle   not seen, and sets no flag
+beat while ``rst_n`` is low, or in the cycle    not seen, and sets no flag
 in which it rises
 beat in the first cycle after ``rst_n`` rises   the block is not ready, so
                                                 the frame is discarded
@@ -111,22 +111,22 @@ The ring register, its fields and its defaults are in the specification
 (Configuration ring). Commands are sampled at the rising edge of
 ``ring_clk`` and act on the register contents before the edge.
 
-=============================== ==========================================
-Commands in one cycle           Outcome
-=============================== ==========================================
-``ring_shift``                  shift by one place
-``ring_capture``                load bits [77:7] from the shadow and [6:0]
-                                from the status
-``ring_capture``, ``ring_shift`` capture, no shift
-``ring_update``                 shadow takes bits [77:7] and ``pending``
-                                is set; the transfer starts from the
-                                shadow at the next edge, or once the
-                                transfer in flight has ended
-``ring_update`` with either     the shadow takes the contents before the
-                                edge; capture or shift acts as alone
-``ring_update`` while pending   the shadow takes the new contents; one
-                                further transfer carries the newest
-=============================== ==========================================
+================================= ==========================================
+Commands in one cycle             Outcome
+================================= ==========================================
+``ring_shift``                    shift by one place
+``ring_capture``                  load bits [77:7] from the shadow and [6:0]
+                                  from the status
+``ring_capture``, ``ring_shift``  capture, no shift
+``ring_update``                   shadow takes bits [77:7] and ``pending``
+                                  is set; the transfer starts from the
+                                  shadow at the next edge, or once the
+                                  transfer in flight has ended
+``ring_update`` with either       the shadow takes the contents before the
+                                  edge; capture or shift acts as alone
+``ring_update`` while pending     the shadow takes the new contents; one
+                                  further transfer carries the newest
+================================= ==========================================
 
 ``ring_out`` is bit 0 of the ring register, from a register. When
 ``ring_rst_n`` falls, a command sampled at the next rising edge of

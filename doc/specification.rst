@@ -463,10 +463,10 @@ output, so each of them enters reset at an edge of its own clock. The
 partitions take their ``rst_n`` from a registered reset pipeline
 in the spine.
 
-============== ============================================ ==================
-Reset          Effect                                       Minimum length
-============== ============================================ ==================
-``rst_n``      Core: frames, partitions and results are      8 ``clk`` cycles
+============== ============================================== ======================
+Reset          Effect                                         Minimum length
+============== ============================================== ======================
+``rst_n``      Core: frames, partitions and results are       8 ``clk`` cycles
                cleared, the core configuration returns to
                its defaults and the partitions clear their
                banks (128 cycles) before the block is ready.
@@ -475,14 +475,14 @@ Reset          Effect                                       Minimum length
                again the ring transfers its shadow, so the
                core returns to the last configuration
                written.
-``ring_rst_n`` Ring: shift and shadow registers return to    3 ``ring_clk``
-               the defaults, and ``pending``, the request    cycles
+``ring_rst_n`` Ring: shift and shadow registers return to     3 ``ring_clk`` cycles
+               the defaults, and ``pending``, the request
                and the status counters are cleared. The
                transfer register keeps its value. A new
                transfer starts only once the core's
                acknowledge is seen low, and the first one
                brings the core back to the defaults.
-============== ============================================ ==================
+============== ============================================== ======================
 
 No port accepts a beat or a ring command while the logic behind it is in
 reset. Count edge 0 as the first rising edge of ``clk`` at which ``rst_n`` is
