@@ -287,6 +287,48 @@ gives them was not reached.
      - not run
      - SLVT 7.8% of 7,761 logic cells
      - early sign-off of the placed top
+   * - release 1.2 run, first layout (539bfa5 partition, 03e48c1 top)
+     - both
+     - GDS, partition sign-off PASS, top sign-off FAIL on clock slew
+       (73.8 ps at TT on 5 pins)
+     - +42.4 (part), +90.1 (top)
+     - 0
+     - +4.2 (part), +18.6 (top)
+     - 0
+     - 0 judged
+     - 12 trunk shapes below M4 (part), 5 below M6 (top)
+     - release 1.2 run
+   * - leaf split after the trunk repair, buffers on the trunks (2c6ed86)
+     - vtx_top
+     - split stage on the routed top
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 123 trunk shapes below M6
+     - release 1.2 run, Leaf split on the routed top
+   * - leaf split before the trunk repair (8aae811)
+     - vtx_top
+     - trunk repair, stopped: guides miss the new pins of 3 of 4 trunks
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not counted
+     - release 1.2 run, Leaf split on the routed top
+   * - release 1.2 run (leaf split on the leaf nets, 868be06)
+     - both
+     - GDS, whole sign-off of both levels PASS, own checks
+     - +42.4 (part), +88.9 (top)
+     - 0
+     - +4.2 (part), +18.5 (top)
+     - 0
+     - 0 judged
+     - 12 trunk shapes below M4 (part), 5 below M6 (top); clock slew
+       55.4 ps (top, TT)
+     - release 1.2 run
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL
