@@ -80,7 +80,13 @@ where the ring and the core side of its handshake sit. After the tree is
 built, a leaf net whose registers spread more than 30 um along the spine is
 split, each group getting a leaf buffer of its own on the same parent net,
 and the stage fails if a clock pin's slew exceeds 50 ps with the clock wires
-estimated on M4.
+estimated on M4. That split covers the register tree only. The gated trees'
+leaf nets are split on the routed top instead, after the trunk repair
+(``top_clock_split.tcl``): each group of registers within 30 um that is away
+from its leaf buffer gets a buffer of its own beside it, driven from the
+leaf net, because the leaf buffer's input net is a trunk whose route must
+stay. These registers are clocked one buffer later than the rest of their
+gated tree.
 
 In the partition, the tree is built from the clock pin with LVT buffers,
 and the clock layer range puts its non-leaf nets on M4 and M5. The banks
@@ -242,9 +248,10 @@ The clock layer range gives the trunk nets the right global-routing guides,
 but the detailed router still runs parts of some trunks on lower layers away
 from their pins, because it rips trunks up with the other nets of its
 repair workers and routes them again with jogs through M3 where signal wires
-took their tracks. In the release 1.1 run of commit 621fed9 (run record
-"Release 1.1 run"), the trunk stage and the spacing rule brought the
+took their tracks. In the release 1.2 run of commit 868be06 (run record
+"Release 1.2 run"), the trunk stage and the spacing rule brought the
 partition from 407 such shapes to 16 after the detailed route, and its one
-repair pass to 12; the top's detailed route left 4 (372 in release 1.0),
-and its repair pass 2. The trunk rule is therefore not met (run record
+repair pass to 12, as in release 1.1. The top's detailed route left 5 (372
+in release 1.0), and its repair pass, which left 7, was not kept. The trunk
+rule is therefore not met (run record
 "Clock trunk stage and repair").

@@ -100,22 +100,22 @@ the block's clock pin.
      - Source
    * - func
      - ``clk``
-     - 484.1, skew 18.0
-     - 370.7, skew 12.3
-     - 308.3, skew 16.0
-     - release 1.1 run
+     - 478.3, skew 25.3
+     - 364.2, skew 15.0
+     - 301.1, skew 12.3
+     - release 1.2 run
    * - func
      - ``ring_clk``
-     - 501.5, skew 13.7
-     - 362.4, skew 17.2
-     - 282.7, skew 18.3
-     - release 1.1 run
+     - 513.6, skew 5.8
+     - 372.3, skew 5.3
+     - 291.0, skew 8.5
+     - release 1.2 run
    * - shift
      - ``scan_clk``
-     - 514.2, skew 28.2
-     - 390.5, skew 13.2
-     - 321.9, skew 25.1
-     - release 1.1 run
+     - 508.7, skew 37.7
+     - 384.7, skew 15.7
+     - 315.4, skew 13.3
+     - release 1.2 run
 
 The timing views carry the tree as a minimum and a maximum clock tree path on
 the clock pins, without derating, from the clock pin to the earliest and the
@@ -131,21 +131,22 @@ where a partition's clock pin is the earliest or the latest:
      - FF
      - Source
    * - ``clk``
-     - 417.6 to 538.8
-     - 322.6 to 402.1
-     - 270.2 to 329.0
-     - ``make top-handoff``, release 1.1 run's top
+     - 409.5 to 604.5
+     - 311.9 to 456.0
+     - 257.7 to 374.7
+     - ``make top-handoff``, release 1.2 run's top
    * - ``ring_clk``
-     - 474.0 to 510.3
-     - 344.0 to 376.8
-     - 269.0 to 299.2
-     - ``make top-handoff``, release 1.1 run's top
+     - 485.2 to 517.0
+     - 353.2 to 374.8
+     - 276.8 to 297.8
+     - ``make top-handoff``, release 1.2 run's top
 
-The falling edge reads 441.8 to 554.8 ps (SS), 340.9 to 423.7 ps (TT) and
-285.3 to 353.4 ps (FF) on ``clk``. ``make check-views`` compares each of
-these paths with the routed top's arrivals plus the partition view's own
-tree, and they agree within 0.5 ps at every corner (release 1.1 run's top,
-views of commit ``838630a``).
+The falling edge reads 433.1 to 625.3 ps (SS), 327.1 to 481.9 ps (TT) and
+268.6 to 401.0 ps (FF) on ``clk``. The latest paths end at the registers of
+the gated trees' split leaf nets, one buffer below the rest of their tree
+(implementation plan, Clocks). ``make check-views`` compares each of these
+paths with the routed top's arrivals plus the partition view's own tree, and
+they agree within 0.5 ps at every corner (release 1.2 run's top).
 
 Port budgets
 ------------
@@ -195,7 +196,9 @@ spine.
 
 The resets are asynchronous and reach only their synchronisers, so each is
 bounded by one period of its own clock (892.857 ps and 20 ns, 10 ns in shift
-mode) and has no hold check. Every input is driven by a
+mode) and has no hold check. Each synchroniser asserts its output at the
+next edge of its clock, and the interface gives which results still leave
+after ``rst_n`` falls (Candidate interface). Every input is driven by a
 ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Both modes carry 25 ps
 of setup and 8 ps of hold uncertainty and 5% on-chip variation.
 
@@ -207,24 +210,24 @@ of setup and 8 ps of hold uncertainty and 5% on-chip variation.
      - TT
      - FF
    * - input setup
-     - 67.5 (``cand_data[28]``)
-     - 213.0 (``cand_data[28]``)
-     - 290.8 (``cand_data[28]``)
+     - 129.8 (``cand_data[44]``)
+     - 240.0 (``cand_data[44]``)
+     - 247.6 (``cand_data[44]``)
    * - input hold
-     - 137.6 (``cand_data[45]``)
-     - 71.2 (``cand_data[50]``)
-     - 30.6 (``cand_data[50]``)
+     - 58.3 (``cand_data[17]``)
+     - 38.1 (``cand_data[17]``)
+     - 66.6 (``cand_data[18]``)
    * - output setup
-     - 365.8 (``res_data[3]``)
-     - 395.6 (``res_data[3]``)
-     - 413.2 (``res_data[3]``)
+     - 300.7 (``res_data[13]``)
+     - 369.7 (``res_data[13]``)
+     - 459.2 (``res_data[13]``)
    * - output hold
-     - 92.4 (``res_valid``)
-     - 72.7 (``res_valid``)
-     - 61.6 (``res_valid``)
+     - 143.5 (``res_data[48]``)
+     - 93.8 (``res_data[48]``)
+     - 18.5 (``res_data[48]``)
 
 ``make port-slack`` gives these figures, one corner a session on the
-extracted SPEF, here for the routed top of the release 1.1 run. The
+extracted SPEF, here for the routed top of the release 1.2 run. The
 candidate and result ports are timed against the budgets above, with the
 block's 5% derating.
 
@@ -252,8 +255,8 @@ rail. A sparser bump plan gives a larger drop than the figures below.
      - 79, x = 5.984 to 505.184 um, pitch 6.4 um, 1.6 um wide
      - ``make check-views``
    * - power, workload at TT
-     - 452.1 mW (eight partitions at 55.7 mW each)
-     - release 1.1 run
+     - 452.2 mW (eight partitions at 55.7 mW each)
+     - release 1.2 run
    * - current per rail at 0.7 V
      - 646 mA
      - from the power figure
@@ -262,10 +265,10 @@ rail. A sparser bump plan gives a larger drop than the figures below.
      - implementation plan (Power)
    * - static drop, top
      - 1.86% (13 mV) on VDD, 1.57% (11 mV) on VSS
-     - release 1.1 run
+     - release 1.2 run
    * - static drop, partition
      - 0.45% on VDD, 0.49% on VSS
-     - release 1.1 run
+     - release 1.2 run
 
 The grid over the partitions and the drop before and after it are in the run
 record "Top: power grid by region".
@@ -405,13 +408,13 @@ catches each.
      - passes
      - ``make check-views``
    * - timing, SS
-     - passes: setup +0.1 to +1.5 ps, hold -1.4 to +0.1 ps
+     - passes: setup +0.0 to +1.4 ps, hold -1.3 to +0.0 ps
      - ``make check-views``
    * - timing, TT
-     - passes: setup +0.1 to +1.4 ps, hold -1.4 to +0.0 ps
+     - passes: setup +0.1 to +1.4 ps, hold -1.3 to +0.0 ps
      - ``make check-views``
    * - timing, FF
-     - passes: setup +0.1 to +1.5 ps, hold -1.5 to +0.0 ps
+     - passes: setup +0.1 to +1.4 ps, hold -1.4 to -0.1 ps
      - ``make check-views``
    * - clock tree paths
      - equal to the routed top's within 0.5 ps at SS, TT and FF, in the
@@ -421,9 +424,8 @@ catches each.
      - all nine caught
      - ``make check-views-plant``
 
-These figures come from the views of the release 1.1 run's routed top
-(run record "Release 1.1 run"). Release 1.0's views were up to 47.1 ps
-optimistic in setup and 54.6 ps in hold at SS; release 1.1's replace them.
+These figures come from the views of the release 1.2 run's routed top
+(run record "Release 1.2 run").
 
 Estimates and sign-off
 ----------------------
@@ -439,9 +441,9 @@ These figures rest on estimates:
 * The top's drop analysis feeds each partition at one point, its centre, so
   the loss in the partitions' M5 pins may be overstated.
 
-Both levels pass a whole sign-off run and ``signoff run --release`` on the
-release 1.1 run's databases, built with the flow of commit 621fed9 (run
-record "Release 1.1 run").
+Both levels pass a whole sign-off run on the release 1.2 run's databases,
+built from the RTL of commit 5ab7173 with the flow of commit 868be06 (run
+record "Release 1.2 run").
 
 .. list-table:: Sign-off status
    :header-rows: 1
@@ -452,26 +454,26 @@ record "Release 1.1 run").
    * - partition
      - SIGNOFF PASS, setup +42.4 ps (SS), hold +4.2 ps (FF), clock slew
        29.1 ps (TT)
-     - release 1.1 run
+     - release 1.2 run
    * - top
-     - SIGNOFF PASS, setup +74.3 ps (SS), hold +16.7 ps (func, FF) and
-       +18.6 ps (shift, FF), clock slew 25.0 ps (TT)
-     - release 1.1 run
+     - SIGNOFF PASS, setup +88.9 ps (SS), hold +18.5 ps (func, FF) and
+       +18.6 ps (shift, FF), clock slew 55.4 ps (TT)
+     - release 1.2 run
    * - flat timing, both levels
      - setup +42.4 ps (SS); hold +4.8 ps (FF, both modes), with ``scan_en``
        timed in shift mode
      - ``scripts/flat_timing.sh``
    * - clock trunk layers
-     - 12 trunk shapes below M4 in the partition and 2 below M6 at the
+     - 12 trunk shapes below M4 in the partition and 5 below M6 at the
        top; reserved tracks and padding pass at both levels
      - ``scripts/rule_check.sh``
    * - DRC
      - no judged violation in the windows the deck sampled (302 of 1,508
        at the top, 36 of 156 in the partition)
-     - release 1.1 run
+     - release 1.2 run
    * - LVS
      - metal traced to the cells' pins and passing; ASAP7 has no LVS deck
-     - release 1.1 run
+     - release 1.2 run
    * - hand-off views
      - the abstract and the timing views pass their checks at SS, TT and
        FF, clock tree paths included (Clocks)

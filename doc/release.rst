@@ -1,6 +1,115 @@
 Daugava-VTX releases
 ====================
 
+Release 1.2
+-----------
+
+Release 1.2 is the block built from the RTL frozen at commit ``5ab7173``
+with the flow of commit ``868be06``. It replaces release 1.1. Its one RTL
+change is the reset synchronisers' output stage: each holds its output high
+until the clock edge after the reset pin falls, so that every flip-flop
+enters reset at an edge of its own clock. With the output falling at once,
+as in release 1.1, a fall of ``rst_n`` shortly before an edge could send a
+torn result: ``res_valid`` high with part of ``res_data`` cleared, or
+``res_valid`` low with ``res_data`` not zero. The interface now states which
+results still leave after ``rst_n`` falls (Candidate interface). The
+partition is unchanged and was built again with the same result.
+
+Release run
+~~~~~~~~~~~
+
+The release run was made on a clean clone with an empty ``build/`` folder,
+every stage on 8 threads, with the targets of ``make signoff``, in four
+parts in the same clone (run record "Release 1.2 run"):
+
+============ =========== ================================================
+Part         Commit      Result
+============ =========== ================================================
+first        539bfa5     partition built to GDS with its views, as in
+                         release 1.1
+second       03e48c1     top built to GDS, partition signed off
+third        03e48c1     the top's whole sign-off run failed on clock
+                         slew (73.8 ps at TT on 5 pins of one gated
+                         tree's leaf net)
+fourth       868be06     a stage splits the gated trees' spread leaf nets
+                         on the routed top; the top built again from it
+                         and signed off
+============ =========== ================================================
+
+On the release run's databases:
+
+============================ ======================== ========================
+Item                         vtx_part                 vtx_top
+============================ ======================== ========================
+whole sign-off run           SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
+``signoff run --release``    SIGNOFF PASS, 29 checks  not run
+setup, SS                    +42.4 ps                 +88.9 ps
+hold, FF                     +4.2 ps                  +18.5 ps (func), +18.6 ps
+                                                      (shift)
+clock slew, TT               29.1 ps                  55.4 ps
+static drop VDD / VSS        0.45% / 0.49%            1.86% / 1.57%
+judged DRC                   0 (36 of 156 windows)    0 (302 of 1,508 windows)
+power, workload              55.7 mW                  452.2 mW
+trunk shapes                 12 below M4              5 below M6
+============================ ======================== ========================
+
+The project's own checks in the same run: flat timing (setup +42.4 ps,
+hold +4.8 ps, ``scan_en`` timed), the scan flush (4 of 4 and 5 of 5
+chains), the scan scramble (16 of 16 results), the four-state reset and the
+floorplan checks pass at both levels, the top's with 5.0% SLVT cells. The
+manufacturability rule check fails on the clock trunks. ``make handoff``
+collects the views, ``make check-views`` passes the top's abstract and its
+timing views at SS, TT and FF (view minus routed top: setup +0.0 to
++1.4 ps, hold -1.4 to +0.0 ps; clock tree paths within 0.5 ps), and ``make
+check-views-plant`` catches all nine planted faults.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Reset synchronisers: the output asserts at the next clock edge, and
+  releases as before.
+* Top flow: a stage after the trunk repair splits every leaf net of the
+  routed top whose registers spread more than 30 um, gated trees included,
+  with a buffer at each far group on the leaf net.
+* Top floorplan check: the SLVT share against the specification's 32%, on
+  the placed top in CI and on the final top in ``make signoff``.
+* CI: the top's early sign-off run reads the placed top, so taps and the
+  scan flops' paths are judged.
+* Top bench: a ``reset_phase`` run, and the ``resets`` and ``ring_phase``
+  expectations follow the interface's reset outcome.
+
+Signed off and open
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command passes both levels, but the design is not signed off,
+because the project's manufacturability rule check fails on the clock trunk
+layers: 12 trunk shapes on 3 nets below M4 in the partition, as in release
+1.1, and 5 on 2 nets below M6 at the top (2 in release 1.1), which reach at
+most 0.987 um beyond a pin. The top's one repair pass left 7 and was not
+kept. The fixed-wiring and closing-pass trials of release 1.1 are still
+outside the flow.
+
+Also open or estimated:
+
+* Every path into or out of an SRAM bank (the banks' timing model is
+  typical only), power (activity from a run without cell delays) and the
+  top's static drop (each partition fed at one point) are estimates.
+* Three mutant survivors of the partition are proved equivalent under the
+  partition's input rules by ``formal/``, not killed by a test.
+* The DRC deck samples windows of the die (36 of 156 in the partition, 302
+  of 1,508 at the top), and ASAP7 has no LVS deck, so LVS traces metal to
+  the cells' pins.
+* The top's first ECO session stopped on DRT-1231 at two scan enable pins
+  in the ingest, and its second session routed their nets again; the cause
+  was not found.
+* The clock tree stage splits the register tree's leaf nets only. The
+  gated trees' leaf nets are split on the routed top, one buffer below
+  their tree, and the highest clock slew at the top is 55.4 ps against
+  60 ps.
+* The benches cannot place a fall of ``rst_n`` within the setup time of an
+  edge, and the timed gate-level run of the mend covers the synchroniser
+  and the collector as a unit, not the routed top.
+
 Release 1.1
 -----------
 

@@ -47,9 +47,9 @@ The script does three things and prints one ``rules:`` line for each:
   block's own flow therefore routes the trunks alone first, with the lower
   layers obstructed away from their pins, and releases them to the detailed
   route (Routing and views in the implementation guide), which still moves a
-  few of them: 12 trunk shapes stay below M4 in the partition and 2 below M6
-  at the top in release 1.1, the flow of commit 621fed9 (run record
-  "Release 1.1 run"). The block does not meet the trunk rule yet (run
+  few of them: 12 trunk shapes stay below M4 in the partition and 5 below M6
+  at the top in release 1.2, the flow of commit 868be06 (run record
+  "Release 1.2 run"). The block does not meet the trunk rule yet (run
   record "Clock trunk stage and repair").
 * It counts the pins of every core master in every library that the session
   has read, leaving out pins of signal type POWER and GROUND, and calls

@@ -12,22 +12,23 @@ It has two levels: eight hardened partitions (`vtx_part`, four
 
 ![Routed top level](runs/vtx_top_route.png)
 
-Release 1.1 is the release of record: the frozen RTL (commit fe091e5)
-built with the flow of commit 621fed9 by one `make signoff` from a clean
-clone with an empty `build/` folder, which ran in five parts in the same
-clone because top stages stopped four times on the way (run record
-"Release 1.1 run"). Both levels pass a whole sign-off run and `signoff run
---release` (SIGNOFF PASS). The design is not signed off: the clock trunk
-layer rule fails at both levels, with 12 trunk shapes below M4 in the
-partition and 2 below M6 at the top (407 and 372 in release 1.0).
+Release 1.2 is the release of record: the RTL frozen at commit 5ab7173,
+whose reset synchronisers assert their output at a clock edge, built with
+the flow of commit 868be06 from a clean clone with an empty `build/` folder
+by the targets of `make signoff`, in four parts in the same clone (run
+record "Release 1.2 run"). Both levels pass a whole sign-off run (SIGNOFF
+PASS). The design is not signed off: the clock trunk layer rule fails at
+both levels, with 12 trunk shapes below M4 in the partition and 5 below M6
+at the top (2 in release 1.1, 407 and 372 in release 1.0).
 
 The flow routes the clock trunks of both levels in a trunk stage ahead of
 the other nets, releases them to the detailed route with their guides, and
 repairs in one pass a level the trunks that the route moved; the
 partition's trunks keep double spacing on M4 and M5. The top's shift-mode
-hold repair and the flat timing check time `scan_en`, and the top's ECO
+hold repair and the flat timing check time `scan_en`, the top's ECO
 stages run again in a new session when their route stops on a pin without
-an access point (DRT-1231).
+an access point (DRT-1231), and a stage on the routed top splits the gated
+clock trees' leaf nets whose registers spread along the spine.
 
 A fixed-wiring trial, which is not in the flow, routed the other nets
 around trunks held as FIXED wires (run record "Clock trunk stage and
@@ -43,9 +44,9 @@ signoff` with either change has finished, so neither is in the flow.
 
 ## Targets and results
 
-The figures come from the release 1.1 run (run record "Release 1.1 run";
-14:22 to 20:28 on this machine in five parts, about 5 hours 15 minutes of
-make time, 8 threads a stage): the frozen RTL built to GDS at both levels, whole `signoff run`s of
+The figures come from the release 1.2 run (run record "Release 1.2 run";
+09:16 to 15:25 on this machine in four parts, 8 threads a stage): the
+frozen RTL built to GDS at both levels, whole `signoff run`s of
 both levels (version 1.6d, `--record`), timed on extracted parasitics with
 5% OCV, setup at SS (0.63 V, 100 C) and hold at FF, and the project's own
 scripts on the same databases. The run wrote `runs/signoff.csv`. SRAM paths
@@ -56,43 +57,40 @@ estimates.
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vtx_part.toml` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/vtx_top.toml` |
-| release bars | `signoff run --release` passes | partition 29 checks, top 30 checks, SIGNOFF PASS | `signoff run --release` on the release run's databases |
+| release bars | `signoff run --release` passes | partition 29 checks, SIGNOFF PASS; top not run on release 1.2 | `signoff run --release` on the release run's databases |
 | core clock, partition | 892.857 ps, setup and hold >= 0 | setup +42.4 ps (SS), hold +4.2 ps (FF), both modes | `signoff` slack |
-| core clock, top | 892.857 ps, setup and hold >= 0 | setup +74.3 ps (func, SS); hold +16.7 ps (func, FF), +18.6 ps (shift, FF); port skew 28.2 ps (shift, SS); timed by the partitions' views | `signoff` slack |
+| core clock, top | 892.857 ps, setup and hold >= 0 | setup +88.9 ps (func, SS); hold +18.5 ps (func, FF), +18.6 ps (shift, FF); port skew 37.7 ps (shift, SS); timed by the partitions' views | `signoff` slack |
 | flat timing, both levels | setup and hold >= 0, both modes, every corner | setup +42.4 ps (func, SS); hold +4.8 ps (func and shift, FF), +14.8 ps (SS), with `scan_en` timed in shift mode and no unconstrained endpoint | `scripts/flat_timing.sh` |
 | throughput | one crossing per 28 cycles | 28 cycles | top bench, `+test=workload` |
 | result offset | fixed, at most 256 cycles | 252 cycles, every crossing | top bench, `+test=workload` |
-| cells | about 241,000 and 32 SRAMs | 261,337 standard cells at synthesis (8 x 31,802 + 6,921), 32 SRAMs | `synth_cells` in `runs/signoff.csv`: the synthesized netlists' cells without the banks and the partition instances |
+| cells | about 241,000 and 32 SRAMs | 261,378 standard cells at synthesis (8 x 31,802 + 6,962), 32 SRAMs | `synth_cells` in `runs/signoff.csv`: the synthesized netlists' cells without the banks and the partition instances |
 | partition utilization | 52% on the routed partition | 52.2% (54.6% with padding) | `scripts/layout_figures.tcl` |
 | outline | die at most 14,330 um2 (partition), 150,000 um2 (top) | partition 117.504 x 120.96 um (14,213 um2), top 511.488 x 289.98 um (148,321 um2) | `signoff` goals, floorplan checks |
 | channels | at most 12 um | 10.368 um | top floorplan check |
-| SLVT | at most 32% of cells per level | partition 11.0%, top 4.2% | `scripts/layout_figures.tcl`, limit held by both floorplan checks |
-| clock slew | at most 60 ps | partition 29.1 ps, top 25.0 ps (TT) | `signoff` clocks |
+| SLVT | at most 32% of cells per level | partition 11.0%, top 5.0% | `scripts/layout_figures.tcl`, limit held by both floorplan checks |
+| clock slew | at most 60 ps | partition 29.1 ps, top 55.4 ps (TT) | `signoff` clocks |
 | static IR drop | 0.6% partition, 2.4% top | partition 0.45% (VDD), 0.49% (VSS); top 1.86% (VDD), 1.57% (VSS) | `signoff` ir |
-| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508), and 0 in a second draw of as many windows (`--seed 2`, release 1.1 run's databases); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
-| manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 12 shapes below M4 in the partition and 2 below M6 at the top | `scripts/rule_check.sh` |
+| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508), and 0 in a second draw of as many windows on release 1.1's databases (`--seed 2`); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
+| manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 12 shapes below M4 in the partition and 5 below M6 at the top | `scripts/rule_check.sh` |
 | coverage | 90% of lines and branches | partition 100% and 99.2%, top 100% and 100% | `signoff` coverage |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 15 of 20, top 30 of 30 and 18 of 20 with the RTL-only shift-mode bench run (17 of 20 by the design's own bench); every other survivor is caught by a later run or proved equivalent in `formal/` | `signoff` mutants, `formal/run.sh` |
 | scan chains | every chain shifts | partition 4 of 4, top 5 of 5 | `scripts/scan_flush.sh` on the final netlists |
 | scan scramble | first results after scan and both resets match the model | 16 of 16 results, 5 chains | `scripts/scan_scramble.sh` on the final netlists |
 | reset | no control output unknown after reset | passes at both levels | `scripts/reset_four_state.sh` on the final netlists |
-| power | | partition 55.7 mW, top 452.1 mW with eight partitions | `signoff` power, workload run |
+| power | | partition 55.7 mW, top 452.2 mW with eight partitions | `signoff` power, workload run |
 
 Every open item is listed in `signoff/pending` with its figure and reason.
 The manufacturability check (`scripts/rule_check.sh`) fails on the clock
-trunk rule at both levels: 12 trunk shapes below M4 in the partition and 2
+trunk rule at both levels: 12 trunk shapes below M4 in the partition and 5
 below M6 at the top. The detailed router rips trunks up with the nets of
 its repair workers and routes them again with jogs below the trunk layers
 where signal wires took their tracks, and one repair pass a level does not
 bring them all back (run record "Clock trunk stage and repair"). The
 hand-off check (`make check-views`) passes the top's LEF abstract and its
-timing views at SS, TT and FF, which read within 1.5 ps of the routed top at
+timing views at SS, TT and FF, which read within 1.4 ps of the routed top at
 every port, and whose clock tree paths equal the routed top's within
-0.5 ps, and `make check-views-plant` catches all nine planted faults. The
-views were written again after the release run, because
-`write_timing_model` left the partitions' internal clock latency out of the
-clock tree paths (FF maximum on `clk` 197.0 ps against 329.0 ps; release
-note, After the release run).
+0.5 ps, and `make check-views-plant` catches all nine planted faults
+(release 1.2 run's top).
 
 ## Using the repository
 
@@ -106,7 +104,8 @@ note, After the release run).
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
-| `trials/fixed_trunks.tcl`, `trials/trunk_closing_pass.tcl` | the fixed-wiring trial of the clock trunks and the closing pass of the trunk stage, which are not part of the flow (run record "Clock trunk stage and repair") |
+| `trials/fixed_trunks.tcl`, `trials/trunk_closing_pass.tcl` | the fixed-wiring trial of the clock trunks and the closing pass of the trunk stage, which are not part of the flow and were run on release 1.1's databases with the flow of commit 539bfa5 (run record "Clock trunk stage and repair") |
+| `trials/torn_result/run.sh [COMMIT]` | a timed gate-level run of the reset synchroniser and the collector, which counts torn result words over the phase of the `rst_n` fall, at the RTL of any commit (run record "Result unit: torn result word in a timed gate-level run") |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
 
