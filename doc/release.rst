@@ -42,7 +42,7 @@ On the release run's databases:
 Item                         vtx_part                 vtx_top
 ============================ ======================== ========================
 whole sign-off run           SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
-``signoff run --release``    SIGNOFF PASS, 29 checks  not run
+``signoff run --release``    SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
 setup, SS                    +42.4 ps                 +88.9 ps
 hold, FF                     +4.2 ps                  +18.5 ps (func), +18.6 ps
                                                       (shift)

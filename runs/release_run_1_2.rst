@@ -168,7 +168,10 @@ folder::
 
   SIGNOFF PASS vtx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-``signoff run --release`` on the top was not run.
+and on the top, from 15:25 to 15:59::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS vtx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Not run
 -------

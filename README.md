@@ -16,10 +16,11 @@ Release 1.2 is the release of record: the RTL frozen at commit 5ab7173,
 whose reset synchronisers assert their output at a clock edge, built with
 the flow of commit 868be06 from a clean clone with an empty `build/` folder
 by the targets of `make signoff`, in four parts in the same clone (run
-record "Release 1.2 run"). Both levels pass a whole sign-off run (SIGNOFF
-PASS). The design is not signed off: the clock trunk layer rule fails at
-both levels, with 12 trunk shapes below M4 in the partition and 5 below M6
-at the top (2 in release 1.1, 407 and 372 in release 1.0).
+record "Release 1.2 run"). Both levels pass a whole sign-off run and
+`signoff run --release` (SIGNOFF PASS). The design is not signed off: the
+clock trunk layer rule fails at both levels, with 12 trunk shapes below M4
+in the partition and 5 below M6 at the top (2 in release 1.1, 407 and 372
+in release 1.0).
 
 The flow routes the clock trunks of both levels in a trunk stage ahead of
 the other nets, releases them to the detailed route with their guides, and
@@ -57,7 +58,7 @@ estimates.
 |---|---|---|---|
 | sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `signoff run signoff/vtx_part.toml` |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/vtx_top.toml` |
-| release bars | `signoff run --release` passes | partition 29 checks, SIGNOFF PASS; top not run on release 1.2 | `signoff run --release` on the release run's databases |
+| release bars | `signoff run --release` passes | partition 29 checks, top 30 checks, SIGNOFF PASS | `signoff run --release` on the release run's databases |
 | core clock, partition | 892.857 ps, setup and hold >= 0 | setup +42.4 ps (SS), hold +4.2 ps (FF), both modes | `signoff` slack |
 | core clock, top | 892.857 ps, setup and hold >= 0 | setup +88.9 ps (func, SS); hold +18.5 ps (func, FF), +18.6 ps (shift, FF); port skew 37.7 ps (shift, SS); timed by the partitions' views | `signoff` slack |
 | flat timing, both levels | setup and hold >= 0, both modes, every corner | setup +42.4 ps (func, SS); hold +4.8 ps (func and shift, FF), +14.8 ps (SS), with `scan_en` timed in shift mode and no unconstrained endpoint | `scripts/flat_timing.sh` |
@@ -104,7 +105,7 @@ every port, and whose clock tree paths equal the routed top's within
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
-| `trials/fixed_trunks.tcl`, `trials/trunk_closing_pass.tcl` | the fixed-wiring trial of the clock trunks and the closing pass of the trunk stage, which are not part of the flow and were run on release 1.1's databases with the flow of commit 539bfa5 (run record "Clock trunk stage and repair") |
+| `trials/fixed_trunks.tcl`, `trials/trunk_closing_pass.tcl` | the fixed-wiring trial of the clock trunks and the closing pass of the trunk stage, which are not part of the flow and run at commit 539bfa5 on release 1.1's databases (run record "Clock trunk stage and repair") |
 | `trials/torn_result/run.sh [COMMIT]` | a timed gate-level run of the reset synchroniser and the collector, which counts torn result words over the phase of the `rst_n` fall, at the RTL of any commit (run record "Result unit: torn result word in a timed gate-level run") |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
@@ -125,7 +126,7 @@ Verilog, KLayout and Python 3.
   manufacturability rules
 * `doc/integration.rst` and `doc/rules.rst`: the block for the chip team,
   and how to run the rule scripts on another database
-* `doc/release.rst`: releases 1.1 and 1.0, their runs and their open items
+* `doc/release.rst`: releases 1.2, 1.1 and 1.0, their runs and their open items
 * `doc/design_review.rst`: the review findings and the tests that cover them
 * `doc/verification.rst`: the testbench runs, the proofs, the netlist and
   layout checks, what they check and what they do not
