@@ -32,7 +32,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Make
 
 top_stage = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_SCRIPTS)/$(1) RUN_LOG_NAME_STEM=$(2)
 
-.PHONY: top-synth top-gpl top-place top-report top-check top-cts top-grt top-trunk top-route top-eco top-repair top-clock-split top-final top-gds
+.PHONY: top-synth top-gpl top-place top-report top-check top-cts top-grt top-trunk top-trunk-close top-route top-eco top-repair top-clock-split top-final top-gds
 
 # Synthesis
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -109,7 +109,18 @@ $(TOP_RESULTS)/5_2_trunk.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_TRUNK_SCRIPTS)
 	mv $(TOP_RESULTS)/5_2_trunk_work.odb $@
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_2_trunk.log)
 
-$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_trunk.odb $(TOP_SCRIPTS)/top_detail_route.tcl $(TOP_SCRIPTS)/trunk_route.tcl
+# Closing pass: every trunk routed together once more, so that no violation
+# between two trunks is left when the detailed route holds them fixed
+top-trunk-close: $(TOP_RESULTS)/5_2_close.odb
+
+$(TOP_RESULTS)/5_2_close.odb: $(TOP_RESULTS)/5_2_trunk.odb $(TOP_SCRIPTS)/top_trunk_close.tcl $(TOP_TRUNK_SCRIPTS) \
+  $(TOP_SCRIPTS)/trunk_fixed.tcl
+	$(call top_stage,top_trunk_close.tcl,5_2_close)
+	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_2_close.log)
+
+# Detailed route with the trunks held as fixed wiring
+$(TOP_RESULTS)/5_2_route.odb: $(TOP_RESULTS)/5_2_close.odb $(TOP_SCRIPTS)/top_detail_route.tcl $(TOP_SCRIPTS)/trunk_route.tcl \
+  $(TOP_SCRIPTS)/trunk_fixed.tcl
 	$(call top_stage,top_detail_route.tcl,5_2_route)
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_2_route.log)
 

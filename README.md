@@ -105,7 +105,7 @@ every port, and whose clock tree paths equal the routed top's within
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
-| `trials/fixed_trunks.tcl`, `trials/trunk_closing_pass.tcl` | the fixed-wiring trial of the clock trunks and the closing pass of the trunk stage, which are not part of the flow and run at commit 539bfa5 on release 1.1's databases (run record "Clock trunk stage and repair") |
+| `trials/fixed_trunks.tcl` | the fixed-wiring route of the partition's clock trunks, which is not part of the partition's flow (run record "Clock trunk stage and repair"); the top's flow holds its trunks the same way |
 | `trials/torn_result/run.sh [COMMIT]` | a timed gate-level run of the reset synchroniser and the collector, which counts torn result words over the phase of the `rst_n` fall, at the RTL of any commit (run record "Result unit: torn result word in a timed gate-level run") |
 
 CI runs `.ci/run`, which installs what it needs and calls `make ci`.
