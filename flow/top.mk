@@ -109,13 +109,33 @@ $(TOP_RESULTS)/5_2_trunk.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_TRUNK_SCRIPTS)
 	mv $(TOP_RESULTS)/5_2_trunk_work.odb $@
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_2_trunk.log)
 
-# Closing pass: every trunk routed together once more, so that no violation
-# between two trunks is left when the detailed route holds them fixed
+# Closing rounds: every trunk routed together once more, so that no
+# violation between two trunks or with a strap is left when the detailed
+# route holds them fixed, then the trunks that this left outside their pins'
+# cells routed again a few at a time. A round ends the stage when its
+# closing pass leaves neither; three rounds bound it.
 top-trunk-close: $(TOP_RESULTS)/5_2_close.odb
+
+TOP_CLOSE_ROUNDS := 1 2 3
+TOP_CLOSE_PASSES := 1 2 3 4 5 6 7 8
 
 $(TOP_RESULTS)/5_2_close.odb: $(TOP_RESULTS)/5_2_trunk.odb $(TOP_SCRIPTS)/top_trunk_close.tcl $(TOP_TRUNK_SCRIPTS) \
   $(TOP_SCRIPTS)/trunk_fixed.tcl
-	$(call top_stage,top_trunk_close.tcl,5_2_close)
+	rm -f $@; cp $< $(TOP_RESULTS)/5_2_close_work.odb
+	for round in $(TOP_CLOSE_ROUNDS); do \
+	  $(call top_stage,top_trunk_close.tcl,5_2_close_$${round}) CLOSE_STEP=all CLOSE_ROUND=$$round \
+	    CLOSE_INPUT=5_2_close_work CLOSE_OUTPUT=5_2_close_work; \
+	  if grep -q "^closing pass: round $$round ends with 0 violations between nets, 0 trunks" \
+	    $(TOP_LOGS)/5_2_close_$${round}.log; then \
+	    mv $(TOP_RESULTS)/5_2_close_work.odb $@; break; \
+	  fi; \
+	  for pass in $(TOP_CLOSE_PASSES); do \
+	    $(call top_stage,top_trunk_close.tcl,5_2_close_$${round}_$${pass}) CLOSE_STEP=apart CLOSE_ROUND=$$round \
+	      CLOSE_PASS=$$pass CLOSE_INPUT=5_2_close_work CLOSE_OUTPUT=5_2_close_work; \
+	    grep -q "^trunk route: after pass $$round.$$pass, 0 trunk nets" $(TOP_LOGS)/5_2_close_$${round}_$${pass}.log && break; \
+	  done; \
+	done
+	@test -f $@ || { echo "closing pass: no round ended clean, see $(TOP_LOGS)/5_2_close_*.log"; exit 1; }
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_2_close.log)
 
 # Detailed route with the trunks held as fixed wiring

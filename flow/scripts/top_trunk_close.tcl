@@ -1,22 +1,37 @@
-# vtx_top closing pass of the clock trunk stage
+# vtx_top closing passes of the clock trunk stage
 #
 # The trunk stage's later passes route a few trunks again while the others
-# are held, and a pass can end with a violation between two trunks. The
-# detailed route holds the trunks as fixed wiring and cannot repair such a
-# violation, so every trunk is routed together once more here, with its
-# wire and its global-route guides (trunk_fixed.tcl).
+# are held, and a pass can end with a violation between two trunks, or
+# between a trunk and a supply strap. The detailed route holds the trunks as
+# fixed wiring and cannot repair such a violation, so every trunk is routed
+# together once more here, with its wire and its global-route guides
+# (CLOSE_STEP=all, trunk_fixed.tcl). Routed together, a trunk can jog
+# through another trunk's pin window, so the trunks that leave their pins'
+# routing cells are then routed again a few at a time, none across
+# another's pins, as in the trunk stage's later passes (CLOSE_STEP=apart).
+# The flow repeats both until a closing pass ends with no violation between
+# nets and no trunk shape below M6 away from the pins.
 
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/trunk_route.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/trunk_fixed.tcl
-load_top 5_2_trunk
+load_top $::env(CLOSE_INPUT)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set lower_layers [layers_below [ord::get_db_tech] $::env(MIN_ROUTING_LAYER) [lindex [split $::env(TOP_CLOCK_TRUNK_LAYERS) -] 0]]
-closing_pass $block $lower_layers \
-  [expr {round($::env(TOP_TRUNK_WINDOW_MARGIN_UM) * [$block getDbUnitsPerMicron])}] \
-  $::env(RESULTS_DIR)/5_2_trunk.guides $::env(REPORTS_DIR)/trunk_closing_drc.rpt
+set margin [expr {round($::env(TOP_TRUNK_WINDOW_MARGIN_UM) * [$block getDbUnitsPerMicron])}]
+set round $::env(CLOSE_ROUND)
+switch $::env(CLOSE_STEP) {
+  all {
+    closing_pass $block $round $lower_layers $margin $::env(RESULTS_DIR)/5_2_trunk.guides \
+      $::env(REPORTS_DIR)/trunk_closing_${round}_drc.rpt
+  }
+  apart {
+    trunk_pass $block $round.$::env(CLOSE_PASS) [find_trunk_nets $block {clk ring_clk scan_clk}] $lower_layers $margin \
+      $::env(RESULTS_DIR)/5_2_trunk.guides $::env(REPORTS_DIR)/trunk_closing_${round}_$::env(CLOSE_PASS)_drc.rpt
+  }
+}
 
-write_db $::env(RESULTS_DIR)/5_2_close.odb
-puts "closing pass: wrote $::env(RESULTS_DIR)/5_2_close.odb"
+write_db $::env(RESULTS_DIR)/$::env(CLOSE_OUTPUT).odb
+puts "closing pass: wrote $::env(RESULTS_DIR)/$::env(CLOSE_OUTPUT).odb"

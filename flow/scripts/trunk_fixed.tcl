@@ -201,11 +201,12 @@ proc compare_trunks {trunks before} {
 # Closing pass: release every held trunk with its wire and guides, set every
 # other signal net aside, close the lower layers except within the margin of
 # the trunks' pins, as the trunk stage's passes do, route the trunks
-# together and hold them again. Stop if the route leaves a violation between
-# nets, or a trunk shape on a lower layer outside its pins' routing cells.
-# Violations between one trunk and the pass's own obstructions are counted
-# apart, since the obstructions are taken off after the pass.
-proc closing_pass {block lower_layers margin guide_file report} {
+# together and hold them again. Report the violations between nets that the
+# route leaves and the trunk shapes on a lower layer outside their pins'
+# routing cells, in the line that the flow reads. Violations between one
+# trunk and the pass's own obstructions are counted apart, since the
+# obstructions are taken off after the pass.
+proc closing_pass {block round lower_layers margin guide_file report} {
   set start [clock seconds]
   set trunks [held_trunks $block]
   set before [dict create]
@@ -254,8 +255,5 @@ proc closing_pass {block lower_layers margin guide_file report} {
   puts "closing pass: [llength $changed] of [llength $trunks] trunk nets routed differently: [lrange $changed 0 9]"
   lassign [trunk_shape_count $block $trunks $lower_layers] leaving shapes
   puts "closing pass: took [expr {[clock seconds] - $start}] s"
-  puts "closing pass: $violations violations left, [llength $leaving] trunks with $shapes shapes on $lower_layers outside their pins' routing cells"
-  if {$violations || $shapes} {
-    error "closing pass: the route left $violations violations and $shapes trunk shapes on the lower layers"
-  }
+  puts "closing pass: round $round ends with $violations violations between nets, [llength $leaving] trunks with $shapes shapes on $lower_layers outside their pins' routing cells: [lmap net $leaving {$net getName}]"
 }
