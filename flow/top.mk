@@ -113,11 +113,13 @@ $(TOP_RESULTS)/5_2_trunk.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_TRUNK_SCRIPTS)
 # violation between two trunks or with a strap is left when the detailed
 # route holds them fixed, then the trunks that this left outside their pins'
 # cells routed again a few at a time. A round ends the stage when its
-# closing pass leaves neither; three rounds bound it.
+# closing pass leaves no violation between nets and its later passes leave
+# no trunk shape and no violation between nets; three rounds bound it.
 top-trunk-close: $(TOP_RESULTS)/5_2_close.odb
 
 TOP_CLOSE_ROUNDS := 1 2 3
 TOP_CLOSE_PASSES := 1 2 3 4 5 6 7 8
+TOP_CLOSE_LOG = $(TOP_LOGS)/5_2_close_$${round}
 
 $(TOP_RESULTS)/5_2_close.odb: $(TOP_RESULTS)/5_2_trunk.odb $(TOP_SCRIPTS)/top_trunk_close.tcl $(TOP_TRUNK_SCRIPTS) \
   $(TOP_SCRIPTS)/trunk_fixed.tcl
@@ -125,15 +127,17 @@ $(TOP_RESULTS)/5_2_close.odb: $(TOP_RESULTS)/5_2_trunk.odb $(TOP_SCRIPTS)/top_tr
 	for round in $(TOP_CLOSE_ROUNDS); do \
 	  $(call top_stage,top_trunk_close.tcl,5_2_close_$${round}) CLOSE_STEP=all CLOSE_ROUND=$$round \
 	    CLOSE_INPUT=5_2_close_work CLOSE_OUTPUT=5_2_close_work; \
-	  if grep -q "^closing pass: round $$round ends with 0 violations between nets, 0 trunks" \
-	    $(TOP_LOGS)/5_2_close_$${round}.log; then \
-	    mv $(TOP_RESULTS)/5_2_close_work.odb $@; break; \
-	  fi; \
+	  clean=$$(grep -c "^closing pass: round $$round ends with 0 violations between nets" $(TOP_CLOSE_LOG).log); \
+	  left=1; \
+	  grep -q "^closing pass: round $$round ends with 0 violations between nets, 0 trunks" $(TOP_CLOSE_LOG).log && left=0; \
 	  for pass in $(TOP_CLOSE_PASSES); do \
+	    [ $$left = 0 ] && break; \
 	    $(call top_stage,top_trunk_close.tcl,5_2_close_$${round}_$${pass}) CLOSE_STEP=apart CLOSE_ROUND=$$round \
 	      CLOSE_PASS=$$pass CLOSE_INPUT=5_2_close_work CLOSE_OUTPUT=5_2_close_work; \
-	    grep -q "^trunk route: after pass $$round.$$pass, 0 trunk nets" $(TOP_LOGS)/5_2_close_$${round}_$${pass}.log && break; \
+	    grep -q "^closing pass: pass $$round.$$pass leaves 0 violations between nets" $(TOP_CLOSE_LOG)_$${pass}.log || clean=0; \
+	    grep -q "^trunk route: after pass $$round.$$pass, 0 trunk nets" $(TOP_CLOSE_LOG)_$${pass}.log && left=0; \
 	  done; \
+	  if [ $$clean = 1 ] && [ $$left = 0 ]; then mv $(TOP_RESULTS)/5_2_close_work.odb $@; break; fi; \
 	done
 	@test -f $@ || { echo "closing pass: no round ended clean, see $(TOP_LOGS)/5_2_close_*.log"; exit 1; }
 	$(call trunk_count,vtx_top,$@,$(TOP_LOGS)/5_2_close.log)

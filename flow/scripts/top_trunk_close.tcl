@@ -9,8 +9,11 @@
 # through another trunk's pin window, so the trunks that leave their pins'
 # routing cells are then routed again a few at a time, none across
 # another's pins, as in the trunk stage's later passes (CLOSE_STEP=apart).
-# The flow repeats both until a closing pass ends with no violation between
-# nets and no trunk shape below M6 away from the pins.
+# A round ends the stage when its closing pass leaves no violation between
+# nets, and either no trunk shape below M6 away from the pins or later
+# passes that remove them all without a violation between nets of their
+# own. A violation left by a later pass goes to the next round's closing
+# pass.
 
 source $::env(PROJECT_ROOT)/flow/scripts/top_load.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/trunk_route.tcl
@@ -28,8 +31,13 @@ switch $::env(CLOSE_STEP) {
       $::env(REPORTS_DIR)/trunk_closing_${round}_drc.rpt
   }
   apart {
-    trunk_pass $block $round.$::env(CLOSE_PASS) [find_trunk_nets $block {clk ring_clk scan_clk}] $lower_layers $margin \
-      $::env(RESULTS_DIR)/5_2_trunk.guides $::env(REPORTS_DIR)/trunk_closing_${round}_$::env(CLOSE_PASS)_drc.rpt
+    set pass $round.$::env(CLOSE_PASS)
+    set report $::env(REPORTS_DIR)/trunk_closing_${round}_$::env(CLOSE_PASS)_drc.rpt
+    file delete $report
+    trunk_pass $block $pass [find_trunk_nets $block {clk ring_clk scan_clk}] $lower_layers $margin \
+      $::env(RESULTS_DIR)/5_2_trunk.guides $report
+    lassign [sorted_violations $report] violations against_obstructions
+    puts "closing pass: pass $pass leaves $violations violations between nets ($against_obstructions with its obstructions only, not counted)"
   }
 }
 

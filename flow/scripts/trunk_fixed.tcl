@@ -198,6 +198,32 @@ proc compare_trunks {trunks before} {
   }
 }
 
+# Sort the violations of a trunk route's report: those between nets, or
+# with no obstruction among their sources, are real; those between one net
+# and the pass's obstructions only go with the obstructions. Return both
+# counts. A route that routed nothing wrote no report.
+proc sorted_violations {report} {
+  if {![file exists $report]} {
+    return {0 0}
+  }
+  set channel [open $report]
+  set report_text [read $channel]
+  close $channel
+  set violations 0
+  set against_obstructions 0
+  foreach {whole sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report_text] {
+    if {[regexp -all {net:} $sources] >= 2 || ![regexp {obstruction:} $sources]} {
+      incr violations
+    } else {
+      incr against_obstructions
+    }
+  }
+  if {$violations + $against_obstructions != [violation_count $report]} {
+    error "trunk route: [violation_count $report] violations in $report, [expr {$violations + $against_obstructions}] sorted"
+  }
+  return [list $violations $against_obstructions]
+}
+
 # Closing pass: release every held trunk with its wire and guides, set every
 # other signal net aside, close the lower layers except within the margin of
 # the trunks' pins, as the trunk stage's passes do, route the trunks
@@ -228,22 +254,7 @@ proc closing_pass {block round lower_layers margin guide_file report} {
     odb::dbObstruction_destroy $obstruction
   }
 
-  # sort the violations
-  set channel [open $report]
-  set report_text [read $channel]
-  close $channel
-  set violations 0
-  set against_obstructions 0
-  foreach {whole sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $report_text] {
-    if {[regexp -all {net:} $sources] >= 2 || ![regexp {obstruction:} $sources]} {
-      incr violations
-    } else {
-      incr against_obstructions
-    }
-  }
-  if {$violations + $against_obstructions != [violation_count $report]} {
-    error "closing pass: [violation_count $report] violations in $report, [expr {$violations + $against_obstructions}] sorted"
-  }
+  lassign [sorted_violations $report] violations against_obstructions
   puts "closing pass: $against_obstructions violations between a trunk and the closing obstructions only, not counted"
 
   set changed {}
