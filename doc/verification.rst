@@ -229,8 +229,10 @@ shift mode without the input delay of ``scan_in`` (5 endpoints).
 Each was seen to fail once on a bad input: the scan flush on a netlist with
 a broken chain, the reset simulation on a netlist whose partition reset
 register was tied off, the flat timing on a top SPEF without one
-partition's nets, and the rule check on databases with a planted violation
-of each rule. The top's floorplan check failed on the placed top (7.8% SLVT)
+partition's nets, the rule check on databases with a planted violation
+of each rule, and the top's fixed-trunk check on a closing-stage database
+with a trunk given one more segment and a trunk encoded as ROUTED
+(``scripts/fixed_trunks_plant.tcl``, run record "Release 1.3 run"). The top's floorplan check failed on the placed top (7.8% SLVT)
 with its limit set to 5% in a scratch copy (run record "Early sign-off of
 the placed top").
 
