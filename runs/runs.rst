@@ -329,6 +329,27 @@ gives them was not reached.
      - 12 trunk shapes below M4 (part), 5 below M6 (top); clock slew
        55.4 ps (top, TT)
      - release 1.2 run
+   * - closing pass alone after the trunk stage (dcffd33)
+     - vtx_top
+     - closing stage, stopped: 33 trunk shapes on 4 trunks after the pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - 33 trunk shapes below M6
+     - release 1.3 run, Closing stage
+   * - release 1.3 run (closing stage in rounds, trunks fixed, 7c170cb)
+     - both
+     - GDS, whole sign-off of both levels PASS, own checks
+     - +42.4 (part), +90.7 (top)
+     - 0
+     - +4.2 (part), +18.5 (top)
+     - 0
+     - 0 judged
+     - 12 trunk shapes below M4 (part), 0 below M6 (top); clock slew
+       54.2 ps (top, TT)
+     - release 1.3 run
 
 The top's final whole run (``signoff run signoff/vtx_top.toml --record``)
 read the pending list as it stood before the run, so it ended SIGNOFF FAIL
