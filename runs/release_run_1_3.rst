@@ -171,6 +171,11 @@ check-views-plant`` (all nine plants caught) and ``make port-slack``.
 
   SIGNOFF PASS vtx_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+and on the top, from 19:02 to 19:22::
+
+  PASS  drc          3 of 3 items passed, 1171 s
+  SIGNOFF PASS vtx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Fixed-trunk checks
 ------------------
 
