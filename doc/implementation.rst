@@ -157,13 +157,32 @@ via stack to M6 needs room between the M5 straps). A window stops short of
 the midline to any other pin of the same net, so that no lower-layer wire
 can run from one pin to the next. Each later pass routes again, a few at a
 time, the trunks that still leave their pins' routing cells, chosen so that
-none has a pin on another's guides, until none leaves them. The detailed
-route then releases the trunks as ordinary routed nets with their
-global-route guides, so that the router checks every rule against them. The
-access points of the passes are cleared first, because the router crashed
-writing its own over them. The partition's trunk nets get single width and
-double spacing on M4 and M5 before the first pass, as the top's have on M6
-and M7.
+none has a pin on another's guides, until none leaves them. The partition's
+trunk nets get single width and double spacing on M4 and M5 before the first
+pass, as the top's have on M6 and M7.
+
+In the partition, the detailed route then releases the trunks as ordinary
+routed nets with their global-route guides, so that the router checks every
+rule against them and may route them again. The access points of the passes
+are cleared first, because the router crashed writing its own over them.
+
+At the top, a closing stage comes first (``top_trunk_close.tcl``,
+``5_2_close.odb``). Its closing pass routes every trunk together once more,
+with its wire and guides and the other signal nets set aside, because a
+later pass of the trunk stage can end with a violation between two trunks
+or between a trunk and a strap. Routed together, a trunk can jog through
+another trunk's pin window, so the trunks left outside their pins' routing
+cells are then routed again a few at a time, none across another's pins. A
+round ends the stage when its closing pass leaves no violation between nets
+and its later passes leave no trunk shape and no violation between nets of
+their own; three rounds bound it, and the stage fails if none ends clean.
+The top's detailed route then holds the trunks as fixed wiring
+(``trunk_fixed.tcl``): each trunk's wire is encoded again as FIXED with the
+same segments, vias and patches, so that the router checks every other net
+against it but never rips it up or routes it again, and the stage fails if
+any trunk differs afterwards. The router neither repairs nor reports a
+violation between two fixed wires, which is why the closing stage comes
+first.
 
 A trunk repair stage then routes the trunks that are still below their
 layers alone in their windows, with the routed nets around them held as
@@ -245,13 +264,14 @@ blockage over the whole die and no shape, and every cell with five or more
 signal pins must have a free site on each side, fill and decap aside.
 
 The clock layer range gives the trunk nets the right global-routing guides,
-but the detailed router still runs parts of some trunks on lower layers away
-from their pins, because it rips trunks up with the other nets of its
-repair workers and routes them again with jogs through M3 where signal wires
-took their tracks. In the release 1.2 run of commit 868be06 (run record
-"Release 1.2 run"), the trunk stage and the spacing rule brought the
-partition from 407 such shapes to 16 after the detailed route, and its one
-repair pass to 12, as in release 1.1. The top's detailed route left 5 (372
-in release 1.0), and its repair pass, which left 7, was not kept. The trunk
-rule is therefore not met (run record
-"Clock trunk stage and repair").
+but a detailed router that may route a trunk again runs parts of some trunks
+on lower layers away from their pins, because it rips trunks up with the
+other nets of its repair workers and routes them again with jogs through M3
+where signal wires took their tracks. In the release 1.3 run of commit
+7c170cb (run record "Release 1.3 run"), the top, whose trunks are fixed,
+kept every trunk on M6 and M7 at every stage from the closing stage to the
+final database (5 trunk shapes below M6 in release 1.2, 372 in release
+1.0). The partition, built in the release 1.2 run, has 16 such shapes after
+its detailed route and 12 after its one repair pass (407 in release 1.0),
+so the trunk rule is not met in the partition (run record "Clock trunk
+stage and repair").

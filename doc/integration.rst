@@ -100,22 +100,22 @@ the block's clock pin.
      - Source
    * - func
      - ``clk``
-     - 478.3, skew 25.3
-     - 364.2, skew 15.0
-     - 301.1, skew 12.3
-     - release 1.2 run
+     - 478.4, skew 25.4
+     - 364.3, skew 15.1
+     - 301.2, skew 12.7
+     - release 1.3 run
    * - func
      - ``ring_clk``
-     - 513.6, skew 5.8
-     - 372.3, skew 5.3
-     - 291.0, skew 8.5
-     - release 1.2 run
+     - 513.1, skew 5.7
+     - 372.0, skew 5.3
+     - 290.8, skew 8.5
+     - release 1.3 run
    * - shift
      - ``scan_clk``
-     - 508.7, skew 37.7
-     - 384.7, skew 15.7
-     - 315.4, skew 13.3
-     - release 1.2 run
+     - 508.6, skew 36.9
+     - 384.6, skew 15.8
+     - 315.4, skew 13.8
+     - release 1.3 run
 
 The timing views carry the tree as a minimum and a maximum clock tree path on
 the clock pins, without derating, from the clock pin to the earliest and the
@@ -131,22 +131,22 @@ where a partition's clock pin is the earliest or the latest:
      - FF
      - Source
    * - ``clk``
-     - 409.5 to 604.5
-     - 311.9 to 456.0
-     - 257.7 to 374.7
-     - ``make top-handoff``, release 1.2 run's top
+     - 409.5 to 605.6
+     - 312.0 to 456.9
+     - 257.8 to 375.5
+     - ``make top-handoff``, release 1.3 run's top
    * - ``ring_clk``
-     - 485.2 to 517.0
-     - 353.2 to 374.8
-     - 276.8 to 297.8
-     - ``make top-handoff``, release 1.2 run's top
+     - 484.4 to 516.3
+     - 352.8 to 374.5
+     - 276.5 to 297.6
+     - ``make top-handoff``, release 1.3 run's top
 
-The falling edge reads 433.1 to 625.3 ps (SS), 327.1 to 481.9 ps (TT) and
-268.6 to 401.0 ps (FF) on ``clk``. The latest paths end at the registers of
+The falling edge reads 433.2 to 626.4 ps (SS), 327.2 to 482.9 ps (TT) and
+268.7 to 401.9 ps (FF) on ``clk``. The latest paths end at the registers of
 the gated trees' split leaf nets, one buffer below the rest of their tree
 (implementation plan, Clocks). ``make check-views`` compares each of these
 paths with the routed top's arrivals plus the partition view's own tree, and
-they agree within 0.5 ps at every corner (release 1.2 run's top).
+they agree within 0.5 ps at every corner (release 1.3 run's top).
 
 Port budgets
 ------------
@@ -210,24 +210,24 @@ of setup and 8 ps of hold uncertainty and 5% on-chip variation.
      - TT
      - FF
    * - input setup
-     - 129.8 (``cand_data[44]``)
-     - 240.0 (``cand_data[44]``)
-     - 247.6 (``cand_data[44]``)
+     - 131.0 (``cand_data[44]``)
+     - 240.8 (``cand_data[44]``)
+     - 247.7 (``cand_data[44]``)
    * - input hold
-     - 58.3 (``cand_data[17]``)
-     - 38.1 (``cand_data[17]``)
+     - 57.8 (``cand_data[17]``)
+     - 37.5 (``cand_data[18]``)
      - 66.6 (``cand_data[18]``)
    * - output setup
-     - 300.7 (``res_data[13]``)
-     - 369.7 (``res_data[13]``)
-     - 459.2 (``res_data[13]``)
+     - 297.9 (``res_data[13]``)
+     - 367.8 (``res_data[13]``)
+     - 458.3 (``res_data[13]``)
    * - output hold
-     - 143.5 (``res_data[48]``)
-     - 93.8 (``res_data[48]``)
-     - 18.5 (``res_data[48]``)
+     - 145.7 (``res_data[49]``)
+     - 95.2 (``res_data[49]``)
+     - 19.1 (``res_data[49]``)
 
 ``make port-slack`` gives these figures, one corner a session on the
-extracted SPEF, here for the routed top of the release 1.2 run. The
+extracted SPEF, here for the routed top of the release 1.3 run. The
 candidate and result ports are timed against the budgets above, with the
 block's 5% derating.
 
@@ -256,7 +256,7 @@ rail. A sparser bump plan gives a larger drop than the figures below.
      - ``make check-views``
    * - power, workload at TT
      - 452.2 mW (eight partitions at 55.7 mW each)
-     - release 1.2 run
+     - release 1.3 run
    * - current per rail at 0.7 V
      - 646 mA
      - from the power figure
@@ -265,10 +265,10 @@ rail. A sparser bump plan gives a larger drop than the figures below.
      - implementation plan (Power)
    * - static drop, top
      - 1.86% (13 mV) on VDD, 1.57% (11 mV) on VSS
-     - release 1.2 run
+     - release 1.3 run
    * - static drop, partition
      - 0.45% on VDD, 0.49% on VSS
-     - release 1.2 run
+     - release 1.3 run
 
 The grid over the partitions and the drop before and after it are in the run
 record "Top: power grid by region".
@@ -408,13 +408,13 @@ catches each.
      - passes
      - ``make check-views``
    * - timing, SS
-     - passes: setup +0.0 to +1.4 ps, hold -1.3 to +0.0 ps
+     - passes: setup +0.0 to +1.4 ps, hold -1.4 to +0.0 ps
      - ``make check-views``
    * - timing, TT
      - passes: setup +0.1 to +1.4 ps, hold -1.3 to +0.0 ps
      - ``make check-views``
    * - timing, FF
-     - passes: setup +0.1 to +1.4 ps, hold -1.4 to -0.1 ps
+     - passes: setup +0.1 to +1.4 ps, hold -1.3 to -0.1 ps
      - ``make check-views``
    * - clock tree paths
      - equal to the routed top's within 0.5 ps at SS, TT and FF, in the
@@ -424,8 +424,8 @@ catches each.
      - all nine caught
      - ``make check-views-plant``
 
-These figures come from the views of the release 1.2 run's routed top
-(run record "Release 1.2 run").
+These figures come from the views of the release 1.3 run's routed top
+(run record "Release 1.3 run").
 
 Estimates and sign-off
 ----------------------
@@ -441,9 +441,10 @@ These figures rest on estimates:
 * The top's drop analysis feeds each partition at one point, its centre, so
   the loss in the partitions' M5 pins may be overstated.
 
-Both levels pass a whole sign-off run on the release 1.2 run's databases,
-built from the RTL of commit 5ab7173 with the flow of commit 868be06 (run
-record "Release 1.2 run").
+Both levels pass a whole sign-off run on the release 1.3 run's databases,
+built from the RTL of commit 5ab7173, the partition with the flow of commit
+539bfa5 and the top with the flow of commit 7c170cb (run record "Release
+1.3 run").
 
 .. list-table:: Sign-off status
    :header-rows: 1
@@ -454,32 +455,32 @@ record "Release 1.2 run").
    * - partition
      - SIGNOFF PASS, setup +42.4 ps (SS), hold +4.2 ps (FF), clock slew
        29.1 ps (TT)
-     - release 1.2 run
+     - release 1.3 run
    * - top
-     - SIGNOFF PASS, setup +88.9 ps (SS), hold +18.5 ps (func, FF) and
-       +18.6 ps (shift, FF), clock slew 55.4 ps (TT)
-     - release 1.2 run
+     - SIGNOFF PASS, setup +90.7 ps (SS), hold +18.5 ps (func, FF) and
+       +18.6 ps (shift, FF), clock slew 54.2 ps (TT)
+     - release 1.3 run
    * - flat timing, both levels
      - setup +42.4 ps (SS); hold +4.8 ps (FF, both modes), with ``scan_en``
        timed in shift mode
      - ``scripts/flat_timing.sh``
    * - clock trunk layers
-     - 12 trunk shapes below M4 in the partition and 5 below M6 at the
+     - 12 trunk shapes below M4 in the partition and none below M6 at the
        top; reserved tracks and padding pass at both levels
      - ``scripts/rule_check.sh``
    * - DRC
      - no judged violation in the windows the deck sampled (302 of 1,508
        at the top, 36 of 156 in the partition)
-     - release 1.2 run
+     - release 1.3 run
    * - LVS
      - metal traced to the cells' pins and passing; ASAP7 has no LVS deck
-     - release 1.2 run
+     - release 1.3 run
    * - hand-off views
      - the abstract and the timing views pass their checks at SS, TT and
        FF, clock tree paths included (Clocks)
      - ``make check-views``
 
-The block is not signed off while the clock trunk rule fails.
+The block is not signed off while the clock trunk rule fails in the partition.
 
 The project's manufacturability rules and how you check them on the chip's
 database are in the manufacturability rules guide (Checking the rules).

@@ -1,6 +1,98 @@
 Daugava-VTX releases
 ====================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's RTL, frozen at commit ``5ab7173``, and release
+1.2's partition, with the top laid out again from its trunk stage by the
+flow of commit ``7c170cb``. It replaces release 1.2, whose top had 5 clock
+trunk shapes below M6 against 2 in release 1.1. The top's flow now routes
+every trunk together once more after the trunk stage, in a closing stage,
+and its detailed route holds the trunks as fixed wiring, which the router
+never routes again (implementation plan, Routing and views). The top has no
+trunk shape below M6 and meets all three manufacturability rules. Nothing
+changes at the block's pins or in its behaviour.
+
+Release run
+~~~~~~~~~~~
+
+The release run was made in a clean clone of commit ``7c170cb`` at 8
+threads a stage, on the release 1.2 run's databases of the stages whose
+inputs the new commits leave unchanged: the whole partition, and the top up
+to its trunk stage. Make ran the top from the closing stage to GDS, then the
+targets of ``make signoff``, the hand-off targets and ``signoff run
+--release`` on each level (run record "Release 1.3 run").
+
+On the release run's databases:
+
+============================ ======================== ========================
+Item                         vtx_part                 vtx_top
+============================ ======================== ========================
+whole sign-off run           SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
+``signoff run --release``    SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
+setup, SS                    +42.4 ps                 +90.7 ps
+hold, FF                     +4.2 ps                  +18.5 ps (func), +18.6 ps
+                                                      (shift)
+clock slew, TT               29.1 ps                  54.2 ps
+static drop VDD / VSS        0.45% / 0.49%            1.86% / 1.57%
+judged DRC                   0 (36 of 156 windows)    0 (302 of 1,508 windows)
+power, workload              55.7 mW                  452.2 mW
+trunk shapes                 12 below M4              0 below M6
+rule check                   FAIL (trunk shapes)      PASS
+============================ ======================== ========================
+
+The project's own checks in the same run: flat timing (setup +42.4 ps,
+hold +4.8 ps, ``scan_en`` timed), the scan flush (4 of 4 and 5 of 5
+chains), the scan scramble (16 of 16 results), the four-state reset and the
+floorplan checks pass at both levels, the top's with 5.0% SLVT cells. The
+manufacturability rule check passes on the top and fails on the
+partition's clock trunks. ``make handoff`` collects the views, ``make
+check-views`` passes the top's abstract and its timing views at SS, TT and
+FF (view minus routed top: setup +0.0 to +1.4 ps, hold -1.4 to +0.0 ps;
+clock tree paths within 0.5 ps), and ``make check-views-plant`` catches all
+nine planted faults.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Top flow: a closing stage after the trunk stage, and the detailed route
+  with the trunks held as fixed wiring.
+* ``trials/fixed_trunks.tcl`` now runs the fixed-wiring route on the
+  partition only, with the flow's code.
+
+Signed off and open
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command passes both levels, but the design is not signed off,
+because the project's manufacturability rule check fails on the partition's
+clock trunk layers: 12 trunk shapes on 3 nets below M4, as in releases 1.1
+and 1.2. The partition's flow releases its trunks to the detailed route. A
+fixed-wiring trial of the partition left 0 and passed the rule check and a
+whole sign-off run, but a new partition layout changes its timing views, and
+the top would then be laid out again from its clock tree.
+
+Also open or estimated:
+
+* Every path into or out of an SRAM bank (the banks' timing model is
+  typical only), power (activity from a run without cell delays) and the
+  top's static drop (each partition fed at one point) are estimates.
+* Three mutant survivors of the partition are proved equivalent under the
+  partition's input rules by ``formal/``, not killed by a test.
+* The DRC deck samples windows of the die (36 of 156 in the partition, 302
+  of 1,508 at the top), and ASAP7 has no LVS deck, so LVS traces metal to
+  the cells' pins. No second draw was made on release 1.3's top.
+* The top's first ECO session stopped on DRT-1231 at the same two scan
+  enable pins in the ingest as in release 1.2, and its second session
+  routed their nets again; the cause was not found.
+* The clock tree stage splits the register tree's leaf nets only. The
+  gated trees' leaf nets are split on the routed top, one buffer below
+  their tree, and the highest clock slew at the top is 54.2 ps against
+  60 ps.
+* The benches cannot place a fall of ``rst_n`` within the setup time of an
+  edge, and the timed gate-level run of the reset mend covers the
+  synchroniser and the collector as a unit, not the routed top.
+
 Release 1.2
 -----------
 

@@ -45,12 +45,13 @@ The script does three things and prints one ``rules:`` line for each:
   router and the clock tree builder then keep non-leaf clock nets on those
   layers. The detailed router does not hold to that range on every net. The
   block's own flow therefore routes the trunks alone first, with the lower
-  layers obstructed away from their pins, and releases them to the detailed
-  route (Routing and views in the implementation guide), which still moves a
-  few of them: 12 trunk shapes stay below M4 in the partition and 5 below M6
-  at the top in release 1.2, the flow of commit 868be06 (run record
-  "Release 1.2 run"). The block does not meet the trunk rule yet (run
-  record "Clock trunk stage and repair").
+  layers obstructed away from their pins (Routing and views in the
+  implementation guide). At the top, the detailed route then holds them as
+  fixed wiring, and no trunk shape is left below M6. The partition's
+  detailed route releases them, and the router still moves a few: 12 trunk
+  shapes stay below M4 in release 1.3 (run record "Release 1.3 run"). The
+  block does not meet the trunk rule yet (run record "Clock trunk stage and
+  repair").
 * It counts the pins of every core master in every library that the session
   has read, leaving out pins of signal type POWER and GROUND, and calls
   ``set_placement_padding -left 1 -right 1`` on every master with at least

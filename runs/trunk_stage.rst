@@ -182,8 +182,10 @@ Fixed-wiring trial
 The detailed router reads a net whose wire begins with a FIXED path as a
 fixed net: it checks the other nets' rules against that net's shapes as for
 any routed net, but never routes it again. The trial tests that on the
-installed build with ``trials/fixed_trunks.tcl``, which is not part of the
-flow. It reads a level's trunk-stage database, releases the trunks as the
+installed build with ``trials/fixed_trunks.tcl`` of commit ``86be6e4``,
+which was not part of the flow (its code is now in
+``flow/scripts/trunk_fixed.tcl``, see Fixed trunks in the top's flow
+below). It reads a level's trunk-stage database, releases the trunks as the
 flow's detailed route does (special wires off, global-route guides back from
 ``5_2_trunk.guides``, access points cleared, non-default rules kept), and
 encodes each trunk's wire again as FIXED with the same paths, points, vias
@@ -343,7 +345,8 @@ which is how ``register_clock_delay0_clk`` came to leave its trunk layers in
 the release run; with the trunks fixed, the router cannot move either and
 does not report it. The partition's six passes ended with empty reports.
 
-``trials/trunk_closing_pass.tcl`` (not part of the flow) adds one pass after
+``trials/trunk_closing_pass.tcl`` of commit ``86be6e4`` (then not part of
+the flow) adds one pass after
 the stage: it releases every trunk with its wire and global-route guides,
 sets every other signal net aside and closes the lower layers except within
 the stage's margin of the trunks' pins, as the stage's passes do, and
@@ -369,7 +372,7 @@ The first run of the script stopped on those 3 obstruction violations,
 which it then counted apart; the second run, with the same figures, wrote
 the database. It took 18.5 minutes.
 
-``trials/fixed_trunks.tcl`` then routed the top on the closing pass's
+``trials/fixed_trunks.tcl`` of the same commit then routed the top on the closing pass's
 database, with the trunks fixed, at 6 threads::
 
   fixed trunks: 104 trunk nets encoded as FIXED, same geometry (9984 points, 3274 vias, 1158 patches)
@@ -445,9 +448,11 @@ setup (SS), hold (FF)        +74.3 ps, +16.7 ps               +78.7 ps, +17.8 ps
 With the partition's fixed-wiring trial above (rule check and whole
 sign-off run passing), the two changes together leave no trunk shape at
 either level: a closing pass at the end of the trunk stage and the trunks'
-wires encoded as FIXED for the detailed route. Neither is in the flow of
-the release; the trials ran on the release run's trunk-stage databases, in
-folders of their own, and no ``make signoff`` with them has finished.
+wires encoded as FIXED for the detailed route. The trials ran on release
+1.1's trunk-stage databases, in folders of their own. The top's flow now has
+both, the closing pass in rounds with later passes, and its release 1.3 run
+left 0 trunk shapes at the top (run record "Release 1.3 run"); the
+partition's flow has neither.
 
 Runs
 ----

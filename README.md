@@ -12,47 +12,42 @@ It has two levels: eight hardened partitions (`vtx_part`, four
 
 ![Routed top level](runs/vtx_top_route.png)
 
-Release 1.2 is the release of record: the RTL frozen at commit 5ab7173,
-whose reset synchronisers assert their output at a clock edge, built with
-the flow of commit 868be06 from a clean clone with an empty `build/` folder
-by the targets of `make signoff`, in four parts in the same clone (run
-record "Release 1.2 run"). Both levels pass a whole sign-off run and
-`signoff run --release` (SIGNOFF PASS). The design is not signed off: the
-clock trunk layer rule fails at both levels, with 12 trunk shapes below M4
-in the partition and 5 below M6 at the top (2 in release 1.1, 407 and 372
-in release 1.0).
+Release 1.3 is the release of record: the RTL frozen at commit 5ab7173,
+whose reset synchronisers assert their output at a clock edge, with release
+1.2's partition and the top laid out again from its trunk stage by the flow
+of commit 7c170cb (run record "Release 1.3 run"). Both levels pass a whole
+sign-off run and `signoff run --release` (SIGNOFF PASS). The design is not
+signed off: the clock trunk layer rule fails in the partition, with 12 trunk
+shapes below M4. The top meets all three manufacturability rules, with no
+trunk shape below M6 (5 in release 1.2, 2 in release 1.1).
 
 The flow routes the clock trunks of both levels in a trunk stage ahead of
-the other nets, releases them to the detailed route with their guides, and
-repairs in one pass a level the trunks that the route moved; the
-partition's trunks keep double spacing on M4 and M5. The top's shift-mode
-hold repair and the flat timing check time `scan_en`, the top's ECO
-stages run again in a new session when their route stops on a pin without
-an access point (DRT-1231), and a stage on the routed top splits the gated
-clock trees' leaf nets whose registers spread along the spine.
+the other nets; the partition's trunks keep double spacing on M4 and M5. At
+the top, a closing stage then routes every trunk together once more and the
+trunks that this moves out of their pins' cells again a few at a time, and
+the detailed route holds the trunks as fixed wiring, which the router never
+routes again. The partition's detailed route releases its trunks with their
+guides, and one repair pass routes again the trunks that the route moved.
+The top's shift-mode hold repair and the flat timing check time `scan_en`,
+the top's ECO stages run again in a new session when their route stops on a
+pin without an access point (DRT-1231), and a stage on the routed top splits
+the gated clock trees' leaf nets whose registers spread along the spine.
 
-A fixed-wiring trial, which is not in the flow, routed the other nets
-around trunks held as FIXED wires (run record "Clock trunk stage and
-repair"). The partition then kept every trunk on its layers: the route
-ended with no violation, and the whole rule check and a whole sign-off run
-passed. At the top one short between two trunk nets, left by a later pass
-of the trunk stage, failed the routing check. A second trial adds a closing
-pass to the top's trunk stage, which routes every trunk together once more
-and repairs that short; with it, the top's fixed-wiring route and the
-flow's later stages left 0 trunk shapes, and the rule check and a whole
-sign-off run (SIGNOFF PASS, 30 checks) passed on the trial's top. No `make
-signoff` with either change has finished, so neither is in the flow.
+The partition's flow does not hold its trunks fixed yet. A fixed-wiring
+trial of the partition (`trials/fixed_trunks.tcl`, run record "Clock trunk
+stage and repair") left 0 trunk shapes, and the rule check and a whole
+sign-off run passed on it. A new partition layout changes its timing views,
+so the top would then be laid out again from its clock tree.
 
 ## Targets and results
 
-The figures come from the release 1.2 run (run record "Release 1.2 run";
-09:16 to 15:25 on this machine in four parts, 8 threads a stage): the
-frozen RTL built to GDS at both levels, whole `signoff run`s of
-both levels (version 1.6d, `--record`), timed on extracted parasitics with
-5% OCV, setup at SS (0.63 V, 100 C) and hold at FF, and the project's own
-scripts on the same databases. The run wrote `runs/signoff.csv`. SRAM paths
-rest on the banks' typical-only model with 10% derating, so they are
-estimates.
+The figures come from the release 1.3 run (run record "Release 1.3 run";
+8 threads a stage): the partition of the release 1.2 run and the top from
+its closing stage to GDS, whole `signoff run`s of both levels (version
+1.6d, `--record`), timed on extracted parasitics with 5% OCV, setup at SS
+(0.63 V, 100 C) and hold at FF, and the project's own scripts on the same
+databases. The run wrote `runs/signoff.csv`. SRAM paths rest on the banks'
+typical-only model with 10% derating, so they are estimates.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -60,7 +55,7 @@ estimates.
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run signoff/vtx_top.toml` |
 | release bars | `signoff run --release` passes | partition 29 checks, top 30 checks, SIGNOFF PASS | `signoff run --release` on the release run's databases |
 | core clock, partition | 892.857 ps, setup and hold >= 0 | setup +42.4 ps (SS), hold +4.2 ps (FF), both modes | `signoff` slack |
-| core clock, top | 892.857 ps, setup and hold >= 0 | setup +88.9 ps (func, SS); hold +18.5 ps (func, FF), +18.6 ps (shift, FF); port skew 37.7 ps (shift, SS); timed by the partitions' views | `signoff` slack |
+| core clock, top | 892.857 ps, setup and hold >= 0 | setup +90.7 ps (func, SS); hold +18.5 ps (func, FF), +18.6 ps (shift, FF); port skew 36.9 ps (shift, SS); timed by the partitions' views | `signoff` slack |
 | flat timing, both levels | setup and hold >= 0, both modes, every corner | setup +42.4 ps (func, SS); hold +4.8 ps (func and shift, FF), +14.8 ps (SS), with `scan_en` timed in shift mode and no unconstrained endpoint | `scripts/flat_timing.sh` |
 | throughput | one crossing per 28 cycles | 28 cycles | top bench, `+test=workload` |
 | result offset | fixed, at most 256 cycles | 252 cycles, every crossing | top bench, `+test=workload` |
@@ -69,10 +64,10 @@ estimates.
 | outline | die at most 14,330 um2 (partition), 150,000 um2 (top) | partition 117.504 x 120.96 um (14,213 um2), top 511.488 x 289.98 um (148,321 um2) | `signoff` goals, floorplan checks |
 | channels | at most 12 um | 10.368 um | top floorplan check |
 | SLVT | at most 32% of cells per level | partition 11.0%, top 5.0% | `scripts/layout_figures.tcl`, limit held by both floorplan checks |
-| clock slew | at most 60 ps | partition 29.1 ps, top 55.4 ps (TT) | `signoff` clocks |
+| clock slew | at most 60 ps | partition 29.1 ps, top 54.2 ps (TT) | `signoff` clocks |
 | static IR drop | 0.6% partition, 2.4% top | partition 0.45% (VDD), 0.49% (VSS); top 1.86% (VDD), 1.57% (VSS) | `signoff` ir |
-| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508), and 0 in a second draw of as many windows on release 1.1's databases (`--seed 2`); LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
-| manufacturability rules | clean on both routed databases | reserved tracks and padding clean at both levels; clock trunks: 12 shapes below M4 in the partition and 5 below M6 at the top | `scripts/rule_check.sh` |
+| DRC, LVS | clean | 0 judged DRC violations in the windows the deck sampled (partition 36 of 156, top 302 of 1,508), and 0 in a second draw of as many windows on release 1.1's databases (`--seed 2`), which was not repeated on release 1.3's top; LVS (metal traced to cell pins, no LVS deck for ASAP7) passes at both levels | `signoff` drc, lvs |
+| manufacturability rules | clean on both routed databases | top clean (0 trunk shapes below M6); partition: reserved tracks and padding clean, 12 trunk shapes below M4 | `scripts/rule_check.sh` |
 | coverage | 90% of lines and branches | partition 100% and 99.2%, top 100% and 100% | `signoff` coverage |
 | mutants | 85% of all, 70% of control | partition 29 of 30 and 15 of 20, top 30 of 30 and 18 of 20 with the RTL-only shift-mode bench run (17 of 20 by the design's own bench); every other survivor is caught by a later run or proved equivalent in `formal/` | `signoff` mutants, `formal/run.sh` |
 | scan chains | every chain shifts | partition 4 of 4, top 5 of 5 | `scripts/scan_flush.sh` on the final netlists |
@@ -81,17 +76,17 @@ estimates.
 | power | | partition 55.7 mW, top 452.2 mW with eight partitions | `signoff` power, workload run |
 
 Every open item is listed in `signoff/pending` with its figure and reason.
-The manufacturability check (`scripts/rule_check.sh`) fails on the clock
-trunk rule at both levels: 12 trunk shapes below M4 in the partition and 5
-below M6 at the top. The detailed router rips trunks up with the nets of
-its repair workers and routes them again with jogs below the trunk layers
-where signal wires took their tracks, and one repair pass a level does not
-bring them all back (run record "Clock trunk stage and repair"). The
+The manufacturability check (`scripts/rule_check.sh`) passes on the top and
+fails on the partition's clock trunks: 12 trunk shapes below M4. The
+partition's detailed route releases the trunks, and the router rips them up
+with the nets of its repair workers and routes them again with jogs below
+the trunk layers where signal wires took their tracks; one repair pass does
+not bring them all back (run record "Clock trunk stage and repair"). The
 hand-off check (`make check-views`) passes the top's LEF abstract and its
 timing views at SS, TT and FF, which read within 1.4 ps of the routed top at
 every port, and whose clock tree paths equal the routed top's within
 0.5 ps, and `make check-views-plant` catches all nine planted faults
-(release 1.2 run's top).
+(release 1.3 run's top).
 
 ## Using the repository
 
@@ -104,6 +99,7 @@ every port, and whose clock tree paths equal the routed top's within
 | `make check-views`, `make check-views-plant`, `make port-slack` | the hand-off views read back against the routed top, the same check on planted faults, and the top's port slack against its budgets at each corner |
 | `make signoff` | both levels from a clean checkout, `signoff run --record` on each, and the project's own checks below |
 | `scripts/scan_flush.sh`, `scripts/scan_scramble.sh`, `scripts/reset_four_state.sh`, `scripts/flat_timing.sh`, `scripts/rule_check.sh` | scan shift, scan scramble, four-state reset, flat timing and manufacturability rule checks, each also run by `make signoff` |
+| `scripts/fixed_trunks_plant.tcl` | planted faults for the check of the top's detailed route that every trunk held as fixed wiring kept its shapes, on a closing-stage database |
 | `formal/run.sh` | equivalence proofs of the mutated modules that no bench run can tell apart |
 | `trials/fixed_trunks.tcl` | the fixed-wiring route of the partition's clock trunks, which is not part of the partition's flow (run record "Clock trunk stage and repair"); the top's flow holds its trunks the same way |
 | `trials/torn_result/run.sh [COMMIT]` | a timed gate-level run of the reset synchroniser and the collector, which counts torn result words over the phase of the `rst_n` fall, at the RTL of any commit (run record "Result unit: torn result word in a timed gate-level run") |
@@ -126,7 +122,7 @@ Verilog, KLayout and Python 3.
   manufacturability rules
 * `doc/integration.rst` and `doc/rules.rst`: the block for the chip team,
   and how to run the rule scripts on another database
-* `doc/release.rst`: releases 1.2, 1.1 and 1.0, their runs and their open items
+* `doc/release.rst`: releases 1.3, 1.2, 1.1 and 1.0, their runs and their open items
 * `doc/design_review.rst`: the review findings and the tests that cover them
 * `doc/verification.rst`: the testbench runs, the proofs, the netlist and
   layout checks, what they check and what they do not
